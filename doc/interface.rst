@@ -461,7 +461,8 @@ has not yet been completed, and has the generation given. Any other completion
 (a stale one from before a reset, a repeat, a wrong generation, a slot that is
 free) is dropped and sets the channel's bit of ``STATUS.stale``. An accepted
 completion makes a record for the top's completion FIFO of the channel: tag,
-LD, write bit, error bit (status not zero), slot, generation and arrival time.
+LD, class, write bit, error bit (status not zero), slot, generation and arrival
+time.
 A partition holds 32 record credits, one for each FIFO entry, so the FIFO never
 overflows and ``cplN`` never stalls.
 
@@ -473,7 +474,7 @@ sends each on ``rsp_*``. A response stays on the port, unchanged, until it is
 taken. Its ``devload`` field is computed when the record enters the output
 register, from the LD's outstanding count ``O`` (requests accepted and not yet
 answered, in the top) and the record's latency ``L`` (cycles from acceptance at
-``req_*`` to entry in the output register, counted modulo 65,536):
+``req_*`` to entry in the output register, counted modulo 32,768):
 
 .. list-table::
    :header-rows: 1
@@ -730,7 +731,7 @@ Partition ports
      - core clock, reset (already synchronised at the top)
    * - ``req_valid``, ``req_data``
      - in
-     - 1, 77
+     - 1, 76
      - request from the ingress transport register
    * - ``slot_release``
      - out
@@ -810,11 +811,11 @@ Partition request format (``req_data``).
      - ``col``
    * - 60:53
      - ``wbuf``
-   * - 76:61
-     - ``arrival``, the top's 16-bit cycle count at acceptance
+   * - 75:61
+     - ``arrival``, the top's 15-bit cycle count at acceptance
 
-Record format (``rec_data``): bits 15:0 ``tag``, 19:16 ``ld``, 20 ``write``, 21
-``error``, 28:22 ``slot``, 29 ``gen``, 45:30 ``arrival``.
+Record format (``rec_data``): bits 15:0 ``tag``, 19:16 ``ld``, 20 ``class``, 21
+``write``, 22 ``error``, 29:23 ``slot``, 30 ``gen``, 45:31 ``arrival``.
 
 Every partition input is captured by a register and every output comes from
 one, with at most buffers between, and the budget is half the period on each

@@ -14,14 +14,14 @@ package qos_pkg;
   localparam int ROW_BITS = 18;
   localparam int COL_BITS = 6;
   localparam int WBUF_BITS = 8;
-  localparam int TIME_BITS = 16;
+  localparam int TIME_BITS = 15;
 
   // port widths
   localparam int REQ_BITS = 80;
   localparam int RSP_BITS = 40;
   localparam int CMD_BITS = 48;
   localparam int CPL_BITS = 10;
-  localparam int CHAN_REQ_BITS = 77;
+  localparam int CHAN_REQ_BITS = 76;
   localparam int REC_BITS = 46;
   localparam int QUANTUM_BITS = 8;
   localparam int RECORD_CREDITS = 32;

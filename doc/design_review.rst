@@ -1,0 +1,263 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone before any
+design work, and again later from the same documents. Each row below is a
+fault that was shown with a failing case. The plan and the interface
+specification carry the fix, and the last column names the test or run that
+must show it. The column "Status" says what has run so far; "open" means the
+test or run has not passed yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Even row-miss reads need PRE, ACT and RD, three picks each, so one
+       picker per channel issuing every two cycles gives 0.67 requests per
+       cycle at the port.
+     - serious
+     - One picker per subchannel, each in its own two-cycle loop, the two one
+       cycle apart.
+     - Bench run ``rowmiss`` prints the request rate; the pick-loop model runs
+       both pickers.
+     - open
+   * - R2
+     - A read and a later write to one line, both row hits, with the read held
+       by write-to-read turnaround: the write issues first and the read
+       returns new data.
+     - serious
+     - Order count per slot from a bank, row and column-tag match at
+       allocation. A column command issues only at count zero.
+     - Bench run ``order`` (RAW, WAR, WAW under turnaround and across class
+       queues); order property of the pick-loop model.
+     - open
+   * - R3
+     - One LD streaming one class updates one statistics word every cycle, so
+       the second update reads before the first writes and bytes are lost. A
+       control read never gets the read port, and a 64-bit counter read in
+       halves can tear.
+     - serious
+     - Forwarding of sums in flight, a one-cycle merger hold for each control
+       read, high half captured on the low-half read.
+     - Bench runs ``stats`` and ``workload`` (same-index stream, polling,
+       totals against the scoreboard, capture rule).
+     - open
+   * - R4
+     - Nothing issued refresh, so the DRAM leaves its specification after
+       about five refresh intervals.
+     - serious
+     - Same-bank refresh per subchannel, postponable up to four, winning the
+       pick when four are owed.
+     - The bench's DRAM checker holds tRFCsb, the refresh rate and the debt
+       limit in every run.
+     - open
+   * - R5
+     - LD 0 capped at 0.1 column commands per cycle fills channel 0's slots
+       and then holds the shared port at about 0.2 requests per cycle.
+     - serious
+     - A cap lowers a queue's priority instead of its eligibility. The load
+       monitor reports DevLoad 3 for a capped LD.
+     - Bench run ``capped``.
+     - open
+   * - R6
+     - Eligibility registered from state before the previous pick lets a
+       second RD two cycles later break tCCD_S, or two ACTs break tRRD.
+     - serious
+     - Eligibility includes the previous pick on its subchannel (bank busy,
+       windows started), and the slot just picked is never eligible.
+     - Pick-loop model with only the stated bypasses; bench run ``rowhits``
+       under the DRAM checker.
+     - open
+   * - R7
+     - A one-cycle ``clk`` pulse launched between ``ctrl_clk`` edges is lost,
+       and a ``ctrl_clk`` strobe seen at two ``clk`` edges acts twice.
+     - serious
+     - Core events held as levels until taken. Slave strobes used once, in
+       the cycle that a phase bit marks.
+     - Bench run ``control`` (accesses started in both ``clk`` phases).
+     - open
+   * - R8
+     - The outside divider makes ``ctrl_clk`` trail ``clk`` by tens of
+       picoseconds, which a generated clock without source latency hides.
+     - serious
+     - Source-latency window on ``ctrl_clk`` in every mode, stated in the
+       integration notes.
+     - Sign-off and flat timing of the crossing paths at both corners.
+     - open
+   * - R9
+     - The plan's top flop count left out its own port, transport and collar
+       registers, so the top did not fit four chains.
+     - serious
+     - Recount, 16-bit collar bypasses, configuration in the core domain,
+       ceiling of 4 x 1,350, one lockup latch where a chain changes clock.
+     - Flop counts at each synthesis; scan shift simulation.
+     - open
+   * - R10
+     - One feed point per bump at a 50 um pitch measured 2.7% of drop at
+       1.6 W/mm2, so the top's 1.5% share holds only to about 0.9 W/mm2.
+     - serious
+     - Each bump fed over its 16 um pad, clock gating, power estimated
+       before the split is confirmed.
+     - Sign-off's IR check at both levels.
+     - open
+   * - R11
+     - LD 3's row hits keep bank 5 busy and restart tRTP before LD 7's
+       precharge, so LD 7's older read never becomes eligible.
+     - serious
+     - Superseded by the urgent-slot rule of second-review case 1.
+     - Bench run ``capped`` (aged-slot phase).
+     - open
+   * - R12
+     - Completions for commands issued before a core reset mark new slots
+       done and return credits never taken.
+     - serious
+     - The data path is reset with the core. Completions are accepted only
+       for a slot waiting for one with the matching generation. Others are
+       dropped with a sticky error bit. Credit counters saturate.
+     - Bench run ``resets`` (core reset in mid-traffic with stale
+       completions); protocol model.
+     - open
+   * - R13
+     - A control reset cleared the configuration while traffic ran, and a
+       core reset cleared only the partitions' copies.
+     - serious
+     - Configuration and counters live in the core domain under ``rst_n``.
+       ``ctrl_rst_n`` resets only the slave's handshake state.
+     - Bench run ``resets`` (each reset alone, then readback and traffic).
+     - open
+   * - R14
+     - Requests accepted just before a BIST start escaped the idle check, and
+       the statistics macros held test patterns after BIST.
+     - serious
+     - BIST start drops ``req_ready`` and waits for empty ingress, slots and
+       FIFOs. A clear pass follows every core reset and every BIST end.
+     - Bench run ``bist`` (under traffic, aborted, then traffic and counter
+       reads).
+     - open
+   * - R15
+     - ``ctrl_clk`` declared as ``clk`` divided by two shifts at 10 ns while
+       ``clk`` shifts at 5 ns, and a chain holding both loses bits.
+     - serious
+     - Both clock ports driven from the scan clock in shift, both declared at
+       5 ns, one lockup latch where a chain changes clock.
+     - Scan shift simulation through every chain.
+     - open
+   * - R16
+     - Two 64-word payload macros hold at most 64 slots.
+     - minor
+     - ``NUM_SLOTS`` is 128, or 48 to 64.
+     - Synthesis and bench at the chosen value.
+     - open
+   * - R17
+     - 330 ps of input delay and a 416 ps output budget leave 62 ps for
+       ``req_ready``, too little to look at the request's channel.
+     - minor
+     - Registered ``req_ready`` that falls when any channel's credits are no
+       more than the requests in edges 1 to 3 plus one.
+     - Bench run ``misses`` (a channel filled at full rate).
+     - open
+   * - R18
+     - With ``test_mode`` held in the flow, the kit's clock gate passes no
+       edge in the timer, so gated registers' shift paths are never repaired.
+     - minor
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
+     - Shift-mode hold in sign-off at the fast corner.
+     - open
+   * - R19
+     - The test bypass select in series after the macro's read data was not
+       counted in the read-path budget.
+     - minor
+     - About 25 ps counted in the read-path budget.
+     - Placed and signed-off setup on the payload read paths.
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - An aged read hit in bank 0 waits while younger writes to other bank
+       groups keep restarting write-to-read turnaround, and an aged slot of a
+       capped LD loses to uncapped queues on other banks. Guarding only its
+       own bank never lets it issue.
+     - serious
+     - The oldest aged slot of a subchannel (order count zero) is urgent.
+       While it exists the subchannel issues only its commands and refresh,
+       so it issues within 256 cycles.
+     - Bench run ``capped`` (aged-slot phase); assertion of the bound.
+     - open
+   * - S2
+     - BIST stopped the pickers and with them refresh, so a subchannel that
+       had postponed refresh to the limit missed at least two more during
+       the 2,560-cycle March.
+     - serious
+     - During BIST only request commands stop. Refresh timers, the
+       precharges refresh needs and the refresh commands keep running.
+     - Bench run ``bist`` with the DRAM checker's refresh rules.
+     - open
+   * - S3
+     - A request that matches no decoder range had no route to a response, so
+       the host's tag never completed, or it accessed another LD's memory.
+     - serious
+     - A miss takes a slot in channel ``HPA[7:6]``, issues no DRAM command
+       and returns one error response through the normal path.
+     - Bench run ``misses``.
+     - open
+   * - S4
+     - With ``rsp_ready`` low, a slot freed at record time is reused twice
+       while its first read's record still waits in the FIFO, so the data
+       path's read buffer named by slot and generation is overwritten.
+     - serious
+     - A slot is freed, and its credit returned, only when the response that
+       names it is taken. Responses carry channel, slot and generation. The
+       merger sends a free message back to the partition.
+     - Bench run ``misses`` (slot reuse with ``rsp_ready`` held low);
+       protocol model (no two outstanding reads share a name).
+     - open
+   * - S5
+     - A control reset between the core's read response and the slave taking
+       it left the response pending, so the next read returned the old data.
+     - serious
+     - The slave's reset reaches the core as a level that cancels the access
+       in flight and clears its response. Minimum length 8 ``ctrl_clk``
+       cycles.
+     - Bench run ``control`` (control reset mid-access, then a read).
+     - open
+   * - S6
+     - In scan capture both clocks run in phase, so ``ctrl_clk`` registers
+       clock about 60 ps earlier than in ``func``, and short crossing paths
+       fail hold in no signed-off mode.
+     - serious
+     - A capture view (both clocks at 5 ns in phase, ``scan_en`` 0,
+       ``test_mode`` 1) joins hold repair and the flat timing script at both
+       corners.
+     - Flat timing in the capture view at the fast corner.
+     - open
+
+Changes after review
+--------------------
+
+The fixes of S3 and S4 changed the plan's interfaces. The partition gained the
+inputs ``free_valid`` and ``free_slot`` and the output ``stale``, and the
+response gained the channel, slot and generation fields. The record carries
+the class, so its arrival time is 15 bits and latency is counted modulo
+32,768.

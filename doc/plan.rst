@@ -1,0 +1,321 @@
+Trencin-QOS implementation plan
+===============================
+
+Trencin-QOS is the request scheduler of a CXL memory expander that serves 16
+logical devices over four DDR5-4800 channels. It sits beside the memory data
+path, takes one CXL.mem request per cycle from it, queues the request in the
+partition of its channel, sends every DRAM command back to the data path and
+returns one response per cycle with the device's DevLoad code. The data path
+moves all data. What is seen at the ports and registers is given in the
+interface specification. This document explains how the design is built and
+where its sizes and margins come from.
+
+We build it in ASAP7 at 1.2 GHz as one top level and one hardened partition
+that is placed four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - top
+     - ``trencin_qos``
+     - 1
+     - 30,000
+     - 4 x 32x46 completion FIFOs, 2 x 64x64 statistics
+   * - partition
+     - ``qos_channel``
+     - ``u_chan0`` to ``u_chan3``
+     - 70,000 each
+     - 2 x 128x64 payload
+
+Request pipeline
+----------------
+
+A request passes eleven registers on its way to its first DRAM command. The
+table counts the edges from the one that takes the request at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Where
+   * - 1
+     - request input
+     - top, beside the request pins
+   * - 2
+     - decoder range match
+     - top ingress
+   * - 3
+     - channel, bank and row map, slot credit taken
+     - top ingress
+   * - 4
+     - transport
+     - top strip above the target partition
+   * - 5
+     - partition input
+     - partition, north edge
+   * - 6
+     - slot fields valid, payload written
+     - partition
+   * - 7
+     - eligibility and queue choice
+     - partition
+   * - 8
+     - pick, payload A read address
+     - partition
+   * - 9
+     - command output
+     - partition, north edge
+   * - 10
+     - transport
+     - top strip
+   * - 11
+     - command output
+     - top, beside that channel's pins
+
+Each subchannel picks on every second edge, so a request that becomes
+eligible on the wrong phase waits one cycle. The worst case is 12 edges, one
+below the 13-cycle bound. All four channels have the same register count.
+
+The ingress keeps one slot credit counter for each channel. ``req_ready`` is a
+register, so it cannot look at the request on the pins: with 330 ps of input
+delay and a 416 ps output budget only about 60 ps would be left. It falls when
+any channel's credits are no more than the requests in edges 1 to 3 plus one,
+so a request that was accepted never waits for a credit.
+
+Partition
+---------
+
+Each partition keeps 128 requests in slots. The scheduling fields of every
+slot sit in flops because every slot is compared and picked each cycle: state,
+direction, bank, row, queue, age, row-hit flag, a four-bit column tag, an
+order count and a generation bit. The column address, opcode and write-buffer
+index go into payload macro A and the CXL tag, LD and arrival time into payload
+macro B, both written when the slot is allocated.
+
+Same-line order. At allocation the new slot is compared with every slot whose
+column command is pending, on bank, row and column tag, and its order count is
+set to the number of matches. Each column command decrements the count of
+every matching slot, and a slot issues its column command only at count zero.
+A false match on the short tag only delays a request.
+
+Pickers. Each subchannel has its own picker in a two-cycle loop of eligibility
+and pick, and the two loops run one cycle apart. The channel therefore
+carries up to one command per cycle and each subchannel up to one every two
+cycles. Eligibility already includes the previous pick on its subchannel (the
+bank turns busy and the tCCD, tRRD and tFAW windows start), and the slot just
+picked is never eligible for the next pick. Payload A is read with the pick
+itself, so the column and write-buffer index reach the command register one
+cycle later.
+
+Queues. The 32 queues are the (LD, class) pairs. The picker serves them by
+deficit, weighted by each queue's quantum, and prefers open-row hits inside the
+chosen queue. A capped queue is served only when no uncapped queue has an
+eligible command, so a capped LD cannot block the port.
+
+Refresh. Each subchannel issues same-bank refresh for banks 0 to 3 in turn,
+one every 1,170 cycles on average. Up to four can be owed. At four the refresh
+wins the pick and the subchannel precharges what it needs. Refresh keeps
+running during BIST.
+
+Age bound. A slot older than ``AGE_LIMIT`` is aged, and the oldest aged slot of
+a subchannel becomes urgent. While a subchannel has an urgent slot it issues
+only that slot's commands and refresh. A single urgent slot waits at most for
+write recovery, tRP, tRCD and one refresh, which is under 256 cycles.
+
+Completions and records. A completion is taken only for a slot that has
+issued its column command and carries the same generation, and any other is
+dropped with a sticky error bit. The record stage reads payload B and sends a
+46-bit record to the top's completion FIFO. The partition holds 32 record
+credits, one for each FIFO entry, so the completion port never stalls. The
+slot stays taken until the response that names it leaves the top, so the data
+path can keep a read's data under the channel, slot and generation named in
+the response.
+
+Top level
+---------
+
+The response merger takes one record per cycle from the four FIFOs in
+round-robin order. The load monitor adds the LD's DevLoad code from its
+outstanding count and the response's latency. The statistics unit adds each
+response's bytes and latency to the two 64x64 macros in a read, add and write
+pipeline that forwards sums in flight. The bandwidth meter turns each queue's
+allocated and limit fractions into a quantum and a cap and sends them to all
+partitions, one queue per cycle. The register file, the configuration and every
+counter are in the core domain. Only the AXI4-Lite slave's channel logic runs
+on ``ctrl_clk``.
+
+Clocking and resets
+-------------------
+
+``clk`` is the 1.2 GHz core clock, 833 ps at SS, 0.63 V and 100 C.
+``ctrl_clk`` is made outside by dividing ``clk`` by two, with its rising edges
+on every second ``clk`` rising edge. The constraints declare it as generated
+from ``clk`` with a source-latency window of 20 to 60 ps for the outside
+divider's clock-to-output, so every path between the two is timed at every
+corner. The partitions see ``clk`` alone.
+
+Between the two clocks there are no synchronizers, because the clocks are
+synchronous. A core event toward the slave is held as a level until the slave
+takes it, since a one-cycle ``clk`` pulse can fall between two ``ctrl_clk``
+edges. A slave strobe toward the core is used once, in the ``clk`` cycle that a
+phase bit marks, since a ``ctrl_clk`` register is seen by two ``clk`` edges.
+The phase bit is a ``clk`` register that samples a ``ctrl_clk`` toggle
+register.
+
+Both resets are synchronous and active low, registered at the pin and passed
+through three more reset registers. A core reset resets the whole memory
+subsystem, so the data path is reset with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``ctrl_clk``
+     - Held in sign-off
+     - What runs
+   * - ``func``
+     - 833 ps
+     - 1,666 ps
+     - ``scan_en`` 0, ``test_mode`` 0
+     - traffic and the control port
+   * - ``bist``
+     - 833 ps
+     - 1,666 ps
+     - ``scan_en`` 0, ``test_mode`` 0
+     - March C- on all macros
+   * - ``shift``
+     - 5 ns
+     - 5 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+     - scan shift through all chains
+   * - ``capture``
+     - 5 ns
+     - 5 ns
+     - ``scan_en`` 0, ``test_mode`` 1
+     - scan capture, timed by our own flat timing script
+
+In shift and capture the clock unit outside drives both clock ports from the
+scan clock, in phase. The flow's own constraints leave ``scan_en`` and
+``test_mode`` free, so shift paths and gated registers get setup and hold
+repair.
+
+Memories and BIST
+-----------------
+
+Every macro sits behind the wrapper ``sram_1r1w``, which picks
+``fakeregfile_128x64``, ``fakeregfile_64x64`` or ``fakeregfile_32x46`` by depth
+and width and contains the BIST collar. The collar multiplexes the macro's
+inputs between function and BIST. On the read side the comparator only taps
+the data, and one 2:1 select chooses the bypass register in ``test_mode``.
+
+Read-path budget of a payload read, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 833
+   * - setup uncertainty
+     - 25
+   * - macro access, 218 ps with the 10% derate of a typical-only view
+     - 240
+   * - test bypass select
+     - 25
+   * - wire from the macro to the command register
+     - 40
+   * - command field select and register setup
+     - 80
+   * - left for clock skew and derate on the logic
+     - 423
+
+One BIST controller at the top is started and read through AXI4-Lite. It runs
+the six top collars directly and reaches the two collars of each partition
+over a two-wire serial link. All 14 macros run March C- in parallel with a
+solid and a checkerboard background. The 128-word macros take
+2 x 10 x 128 = 2,560 cycles. The command takes about 6 cycles to reach the
+partitions, the status about 8 to return, and the start waits a few cycles for
+the idle check, so a run takes about 2,580 cycles against the 2,750 that the
+plan allows and the 3,000 of the requirement.
+
+Floorplan
+---------
+
+The die is a rectangle of about 5:2 with its long north edge against the data
+path. The four partitions sit in a row along the south edge, ``u_chan0`` at
+the west, with plain channels of 10 um between them, which hold no standard
+cells. The top strip above them holds all top logic. The ingress, merger, load
+monitor, statistics unit with its two macros, register file, AXI4-Lite slave
+and BIST controller sit at the west end, under the request and response pins
+and beside the west-edge pins. Completion FIFO k sits in the strip above
+partition k, and the command and completion registers of every channel sit at
+the east end under their pins.
+
+North-edge pins, west to east: request, response, then for each channel its
+command and completion interfaces, packed into the east two-fifths. The west
+edge holds AXI4-Lite, scan, test, clocks and resets.
+
+Sizes. The partition outline comes from its placed cell area at 62%
+utilization. With the planned 70,000 cells at an average of about 0.12 um2 and
+two macros of 281 um2, the core is about 14,500 um2, about 113 x 128 um. The
+top strip holds about 30,000 cells and six macros at a similar density, about
+55 um tall across the die. Four partitions and three 10 um channels make the
+die about 500 um wide, and with the strip about 200 um tall. The figures from
+the first placement replace these estimates in the run records.
+
+Layers. Partitions route signals on M2 to M6, and the top on M2 to M7. Each
+partition has M1 and M2 rails, straps on M5 and M6, and its supply pins on M7
+straps. The top has the same lower grid in the strip, joins the partitions' M7
+straps and carries the supply on an M8 and M9 mesh.
+
+Power and IR drop
+-----------------
+
+The 2% static drop is shared as 0.5% inside a partition and 1.5% from the bumps
+to the partition pins. Each macro is counted at 3 mW. Our estimate of 100 to
+150 mW over the 0.1 mm2 die is 1.0 to 1.5 W/mm2. The bumps are an integration
+assumption, one VDD and one VSS every 50 um, each fed over its 16 um pad on the
+M9 straps. Clock gates on the slot and bank registers keep clock power down.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Top
+   * - cells, planned
+     - 70,000
+     - 30,000
+   * - flops, estimate
+     - 10,300
+     - 4,900
+   * - flops, ceiling from the scan limit
+     - 10,800 (8 chains of 1,350)
+     - 5,400 (4 chains of 1,350)
+   * - IR drop share
+     - 0.5%
+     - 1.5%
+   * - SLVT share
+     - at most 35% of cells
+     - at most 35% of cells
+
+Chains are capped at 1,350 to leave 50 flops of the 1,400 limit for late
+changes. If a level passes its flop ceiling, its fields are narrowed first.
+
+Sizing parameter
+----------------
+
+``NUM_SLOTS`` in ``qos_pkg`` is the number of slots per channel. It takes 128, or
+48 to 64 with 64x64 payload macros, because two 64-word macros hold at most 64
+slots. Peak throughput does not depend on it.

@@ -261,3 +261,107 @@ inputs ``free_valid`` and ``free_slot`` and the output ``stale``, and the
 response gained the channel, slot and generation fields. The record carries
 the class, so its arrival time is 15 bits and latency is counted modulo
 32,768.
+
+Review of the changed plan
+--------------------------
+
+The interface specification and implementation plan, as changed by S1 to S6,
+were reviewed again from the requirements and those two documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - With ``rsp_ready`` low, completions keep arriving after the 32 record
+       credits are used, and keeping responses in completion order would
+       need a 96-entry ordered queue of slot numbers in the partition.
+     - serious
+     - A completed slot waits in place for a credit, and records leave in any
+       order. The specification no longer promises completion order.
+     - Bench run ``misses`` (``rsp_ready`` held low under completions).
+     - open
+   * - C2
+     - A slot that has already issued, or a decoder miss, could become urgent
+       and block its subchannel until its response is taken.
+     - serious
+     - Only a slot whose column command is pending can be aged. A miss
+       belongs to no subchannel.
+     - Bench run ``capped`` with ``rsp_ready`` held low in the aged phase.
+     - open
+   * - C3
+     - Stopping request commands at the BIST start write deadlocks the drain,
+       and letting them run makes the 2,750-cycle bound unreachable under
+       traffic.
+     - serious
+     - Commands run until the March begins. The bound holds with nothing to
+       drain, and ``BIST_CYCLES`` counts the drain and saturates.
+     - Bench run ``bist`` (started idle and under traffic).
+     - open
+   * - C4
+     - A slot allocated in the same cycle as a matching column command counts
+       that command and never reaches order count zero.
+     - serious
+     - Allocation leaves out a matching column command of the same cycle.
+     - Bench run ``order``; pick-loop model.
+     - open
+   * - C5
+     - A one-bit generation cannot reject a completion from before a reset
+       that names a slot in its same generation after the reset.
+     - serious
+     - The specification states that the data path, reset with the core,
+       sends no old completion after the reset ends, and how far repeats are
+       recognised.
+     - Bench run ``resets`` (stale completions during the reset).
+     - open
+   * - C6
+     - The 13-cycle bound fails when the bank is still in tRFCsb or write
+       recovery from earlier traffic.
+     - minor
+     - The bound is stated for a bank and subchannel idle for 200 cycles.
+     - Bench run ``latency``.
+     - open
+   * - C7
+     - Write row hits cannot reach one column command every two cycles
+       because tCCD_L_WR is 24 cycles.
+     - minor
+     - The throughput figure is stated for read row hits.
+     - Bench run ``rowhits``.
+     - open
+   * - C8
+     - The default ``LIMIT`` of 255 capped a lone LD at line rate, since 1,024
+       responses exceed 4 x 255.
+     - minor
+     - Cap when the count exceeds ``4 * (LIMIT + 1)``.
+     - Bench run ``workload`` (DevLoad under full rate).
+     - open
+   * - C9
+     - ``req_ready`` stayed high for several cycles after ``rst_n`` fell, and
+       requests taken then were lost silently.
+     - minor
+     - ``req_ready`` is cleared from the reset pin register, and the two edges
+       in which a request can still be taken are stated.
+     - Bench run ``resets``.
+     - open
+   * - C10
+     - The constraints assumed ``ctrl_clk`` at least 20 ps late, which the
+       specification did not promise, so same-edge hold could be 20 ps
+       optimistic.
+     - minor
+     - The window is 0 to 60 ps in the specification, constraints and
+       integration notes.
+     - Sign-off hold on the crossing paths at the fast corner.
+     - open
+
+The same review asked the specification to settle several outcomes: the class
+and subchannel of a miss, which responses a counter read includes, counter
+reads during BIST, the pairing of low and high reads, a write cancelled by a
+control reset, corner cases of BIST control, the meter's window phase, the
+outstanding count and the age tick. The interface specification now states
+each of them.

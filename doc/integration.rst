@@ -10,7 +10,7 @@ Clocks
 
 ``ctrl_clk`` is ``clk`` divided by two in the chip's clock unit, with its rising
 edges on every second ``clk`` rising edge. We assume the divider's
-clock-to-output puts ``ctrl_clk`` 20 to 60 ps after ``clk`` at the block's clock
+clock-to-output puts ``ctrl_clk`` 0 to 60 ps after ``clk`` at the block's clock
 pins, at every corner. The constraints declare this as a source-latency window
 on the generated clock, so paths between the two clocks are timed with it. A
 divider outside that window needs new constraints and a new sign-off run.

@@ -288,9 +288,11 @@ and it maps to the DRAM as follows.
 
 A request with no matching range, or with a reserved opcode, is a decoder miss.
 It still takes a slot in channel ``HPA[7:6]`` (host line address bits 1:0), but
-it issues no DRAM command and gets exactly one response with ``error`` set, in
-its turn with the other responses of that channel. Its ``write`` bit is
-``opcode[0]``. Requests of an LD before its ranges are programmed are misses.
+it issues no DRAM command and gets exactly one response with ``error`` set. Its
+record is made as soon as the slot is allocated and a record credit is free.
+Its ``write`` bit is ``opcode[0]`` and its class is 0. It belongs to no
+subchannel and never counts as aged. Requests of an LD before its ranges are
+programmed are misses.
 
 Ordering and throughput
 -----------------------
@@ -303,20 +305,21 @@ Requests and responses are not kept in order, except as follows.
   and a write after a read does not change what the read returns. Requests to
   other lines, even in the same row, may issue in any order.
 * Decoder misses have no order with respect to anything.
-* Responses of one channel leave in the order of their completions. Responses
-  of different channels are merged round robin. Between two channels the order
-  is free.
+* Responses are not kept in the order of their completions, within a channel
+  or between channels. The merger takes the channels' records round robin.
 
 The block accepts one request per cycle while slots are free. It returns one
 response per cycle while ``rsp_ready`` is high and records are waiting. Each
 subchannel issues at most one command every two cycles, and the two
 subchannels of a channel are one cycle apart, so a channel issues at most one
-command per cycle. With row hits spread over both subchannels and at least two
-bank groups of each, a channel issues one column command every two cycles.
+command per cycle. With read row hits spread over both subchannels and at least two
+bank groups of each, a channel issues one RD every two cycles. Writes are
+slower, since tCCD_L_WR spaces writes to one bank group by 24 cycles.
 
 From a request accepted at a clock edge to its first DRAM command on the north
-edge there are at most 13 cycles, when all queues are empty, no refresh is due
-and the request is not a decoder miss. A request taken at edge 0 (``req_valid``
+edge there are at most 13 cycles, when all queues are empty, the request is not
+a decoder miss, and its bank and subchannel have had no command for 200 cycles
+and no refresh is owed, so that no timing window is still open. A request taken at edge 0 (``req_valid``
 and ``req_ready`` both high there) passes 11 registers and waits at most one
 cycle for its subchannel's pick phase, so ``cmdN_valid`` is high at edge 12 at
 the latest. The bench's figure ``first_cmd_cycles`` is the number of edges from
@@ -444,7 +447,9 @@ testbench, and the testbench must not depend on any particular order beyond the
 rules in this document.
 
 Age bound. Each slot counts its age in ticks of 16 cycles from allocation,
-saturating at 63. A slot whose age reaches ``AGE_LIMIT`` ticks is aged. On
+saturating at 63. The ticks are common to all slots, so a slot is aged between
+``16 * (AGE_LIMIT - 1)`` and ``16 * AGE_LIMIT`` cycles after allocation. Only a
+slot whose column command is still pending can be aged. On
 each subchannel the aged slot with the largest age (the lowest slot number on
 a tie) whose order count is zero is urgent. While a subchannel has an urgent slot, it issues only the
 commands that the urgent slot needs (PRE, ACT, then its RD or WR) and refresh,
@@ -464,7 +469,15 @@ completion makes a record for the top's completion FIFO of the channel: tag,
 LD, class, write bit, error bit (status not zero), slot, generation and arrival
 time.
 A partition holds 32 record credits, one for each FIFO entry, so the FIFO never
-overflows and ``cplN`` never stalls.
+overflows. A completed slot waits in the partition until a credit is free, so
+``cplN`` never stalls, and the records of completed slots are sent in any
+order.
+
+The completion generation is one bit, so it tells a slot's current use only
+from the one before it. The data path is reset with the core and sends no
+completion for a command from before a core reset once that reset has ended,
+and a repeated completion is recognised as long as its slot has not been
+allocated again.
 
 Responses and DevLoad
 ---------------------
@@ -473,7 +486,8 @@ The merger takes records from the four FIFOs round robin, one per cycle, and
 sends each on ``rsp_*``. A response stays on the port, unchanged, until it is
 taken. Its ``devload`` field is computed when the record enters the output
 register, from the LD's outstanding count ``O`` (requests accepted and not yet
-answered, in the top) and the record's latency ``L`` (cycles from acceptance at
+taken on ``rsp_*``, counting this response's own request, and lagging the
+ports by a few cycles) and the record's latency ``L`` (cycles from acceptance at
 ``req_*`` to entry in the output register, counted modulo 32,768):
 
 .. list-table::
@@ -494,9 +508,10 @@ Bandwidth meter
 ---------------
 
 For each queue q (LD ``q[4:1]``, class ``q[0]``) the meter counts the responses
-sent in windows of 1,024 cycles. At the end of a window the queue's cap is set
-for the next window when its count was larger than ``4 * LIMIT[q]``, and cleared
-otherwise (``LIMIT`` is a fraction in units of 1/256 of one response per cycle).
+taken on ``rsp_*`` in windows of 1,024 cycles, the first starting when the core
+reset ends. At the end of a window the queue's cap is set for the next window
+when its count was larger than ``4 * (LIMIT[q] + 1)``, and cleared otherwise, so
+a ``LIMIT`` of 255 never caps (``LIMIT`` is a fraction in units of 1/256 of one response per cycle).
 The quantum sent to the partitions is ``ALLOC[q]``, or 1 where ``ALLOC[q]`` is 0.
 Quantum and cap go to all four partitions over the update bus, one queue per
 cycle in queue order, so every partition has a value at most 32 cycles old.
@@ -506,18 +521,22 @@ Statistics
 
 Two 64-word counter memories hold, for each index ``i = ld * 4 + class * 2 +
 write``, the bytes moved (64 for each response without ``error``) and the summed
-latency ``L`` of those responses. Both counters are 64 bits and wrap. They count
+latency ``L`` of those responses. Responses with ``error`` are not counted. Both counters are 64 bits and wrap. They count
 responses when they are taken on ``rsp_*``. Every response taken is counted
 exactly once, also when responses of one index are taken in consecutive
 cycles.
 
 A counter is read as two 32-bit halves. Reading the low half returns it and
-captures the high half of the same counter value. Reading the high half of
-the same counter returns the captured value, so a low read followed by a high
-read always gives one consistent 64-bit value. A high read that does not follow
-a low read of the same counter returns the high half at the time of the read.
-A counter read takes one cycle of the response port: the merger holds its
-output register for that cycle.
+captures the high half of the same counter value. A high read returns the
+captured value when the last low read was of the same counter, so a low read
+followed by a high read always gives one consistent 64-bit value, whatever
+other registers are read between. Otherwise a high read returns the high half
+at the time of the read. A read returns a sum that includes every response
+taken before the read's request reached the core, and may include responses
+taken while the read is in flight. A counter read takes one cycle of the
+response port: for that cycle no response is taken, so ``rsp_valid`` may be low
+or a response may stay on the port with ``rsp_ready`` high. Counter reads from a
+BIST start to the end of the clear pass that follows return zero.
 
 After every core reset and after every BIST run (finished or aborted) the
 block writes zero to all 64 words of both memories in 64 cycles, with
@@ -529,16 +548,21 @@ Memory BIST
 
 Writing 1 to ``BIST_CTRL.start`` starts a run. ``req_ready`` falls at once. The
 March begins when the ingress pipeline, every slot and every completion FIFO
-are empty, so requests already accepted complete normally. Each of the 14
+are empty, so requests already accepted complete normally and their commands
+go on until then. This drain has no bound of its own, since it waits for
+responses to be taken. Each of the 14
 macros then runs March C- (⇑w0; ⇑r0,w1; ⇑r1,w0; ⇓r0,w1; ⇓r1,w0; ⇕r0) with a
 solid and a checkerboard background, one operation per cycle, all macros in
-parallel. Request commands stop during the run, refresh does not.
+parallel. Request commands stop during the March, refresh does not.
 ``BIST_STATUS.done`` rises when every macro has reported, and
-``BIST_STATUS.fail`` has one bit for each macro, 1 when it failed. The run from
-the ``start`` write taking effect to ``done`` takes at most 2,750 cycles.
-``BIST_CTRL.abort`` or a core reset ends a run. After the run ends, the
-statistics clear pass runs and ``req_ready`` rises again. A start written
-during a run is ignored.
+``BIST_STATUS.fail`` has one bit for each macro, 1 when it failed. With nothing
+to drain, the run from the ``start`` write taking effect to ``done`` takes at
+most 2,750 cycles. ``BIST_CYCLES`` counts that time, drain included, and
+saturates at 65,535. ``BIST_CTRL.abort`` or a core reset ends a run, and an
+aborted run leaves ``done`` and ``fail`` at zero and ``BIST_CYCLES`` unchanged.
+After the run ends, the statistics clear pass runs and ``req_ready`` rises
+again. A start written during a run or its clear pass is ignored, an abort
+with no run does nothing, and a write with both bits set is an abort.
 
 .. list-table::
    :header-rows: 1
@@ -568,7 +592,8 @@ Registers
 ---------
 
 All registers are 32 bits. Reserved bits read as zero, and an address not in
-the map reads as zero and returns OKAY. Configuration registers hold their
+the map reads as zero and returns OKAY. Writes to read-only or unmapped
+addresses are ignored and return OKAY, and ``BIST_CTRL`` reads as zero. Configuration registers hold their
 values through a control reset and reset to the values shown on a core reset.
 
 .. list-table::
@@ -654,19 +679,20 @@ values through a control reset and reset to the values shown on a core reset.
 A configuration write takes effect in the core within 8 cycles of the write
 response. Requests accepted before that see the old or the new value, and
 requests accepted after it see the new one. A range change never splits one
-request: each request is decoded once, at edge 2.
+request: each request is decoded once, in the ingress.
 
 Clocks, resets and the control port
 -----------------------------------
 
-``ctrl_clk`` rises on every second rising edge of ``clk``, at most 60 ps after
+``ctrl_clk`` rises on every second rising edge of ``clk``, 0 to 60 ps after
 it. Transfers between the two clocks use one rule in both directions: a core
 event toward the slave is held as a level until the slave takes it, and a
 slave strobe toward the core is used once, in the ``clk`` cycle that a phase
 bit marks. The slave handles one access at a time. A write is taken when both
 ``axil_awvalid`` and ``axil_wvalid`` have been seen, a read when
 ``axil_arvalid`` is seen. When a write and a read are both waiting, the read
-goes first. The response (``axil_bvalid`` or ``axil_rvalid``) comes after the
+goes first, so a master that keeps a read waiting at all times delays writes
+without bound. The response (``axil_bvalid`` or ``axil_rvalid``) comes after the
 core has done the access and stays until taken. Every access completes exactly
 once, whichever ``clk`` phase it starts in.
 
@@ -698,9 +724,14 @@ after a core reset belong only to requests accepted after it: a completion for
 a command issued before the reset is dropped as stale.
 
 Reset timing. Both resets are registered at the pin and pass a pipeline of
-three reset registers, so the logic sees ``rst_n`` three cycles late and
-``req_ready`` rises no earlier than 64 cycles after ``rst_n`` rises (the
-clear pass). An access started on the first ``ctrl_clk`` edge after
+three more reset registers, so the logic sees a change of ``rst_n`` four edges
+after the edge that samples it. ``req_ready`` is cleared from the pin register,
+so it is low from the second edge after the one that first samples ``rst_n``
+low. Requests taken at those two edges are discarded without a response.
+``req_ready`` rises between 64 and 96 cycles after ``rst_n`` rises (the clear
+pass). Likewise an AXI4-Lite handshake in the first two ``ctrl_clk`` edges of a
+control reset is discarded, and a write cancelled by a control reset may or may
+not take effect. An access started on the first ``ctrl_clk`` edge after
 ``ctrl_rst_n`` rises is served normally.
 
 Test modes

@@ -156,7 +156,7 @@ Clocking and resets
 ``clk`` is the 1.2 GHz core clock, 833 ps at SS, 0.63 V and 100 C.
 ``ctrl_clk`` is made outside by dividing ``clk`` by two, with its rising edges
 on every second ``clk`` rising edge. The constraints declare it as generated
-from ``clk`` with a source-latency window of 20 to 60 ps for the outside
+from ``clk`` with a source-latency window of 0 to 60 ps for the outside
 divider's clock-to-output, so every path between the two is timed at every
 corner. The partitions see ``clk`` alone.
 

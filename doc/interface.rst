@@ -290,7 +290,9 @@ A request with no matching range, or with a reserved opcode, is a decoder miss.
 It still takes a slot in channel ``HPA[7:6]`` (host line address bits 1:0), but
 it issues no DRAM command and gets exactly one response with ``error`` set. Its
 record is made as soon as the slot is allocated and a record credit is free.
-Its ``write`` bit is ``opcode[0]`` and its class is 0. It belongs to no
+Its ``write`` bit is ``opcode[0]``, and its class is that of the matching
+range for a reserved opcode and 0 when no range matches. The meter counts it,
+the statistics do not. It belongs to no
 subchannel and never counts as aged. Requests of an LD before its ranges are
 programmed are misses.
 
@@ -528,10 +530,11 @@ cycles.
 
 A counter is read as two 32-bit halves. Reading the low half returns it and
 captures the high half of the same counter value. A high read returns the
-captured value when the last low read was of the same counter, so a low read
-followed by a high read always gives one consistent 64-bit value, whatever
-other registers are read between. Otherwise a high read returns the high half
-at the time of the read. A read returns a sum that includes every response
+captured value when the counter read just before it was the low half of the
+same counter, so a low read followed by a high read always gives one
+consistent 64-bit value. Reads of registers other than counters between the
+two do not matter. Otherwise, and after a clear pass, a high read returns the
+high half at the time of the read. A read returns a sum that includes every response
 taken before the read's request reached the core, and may include responses
 taken while the read is in flight. A counter read takes one cycle of the
 response port: for that cycle no response is taken, so ``rsp_valid`` may be low

@@ -2,6 +2,7 @@
 module reset_pipe (
   input  logic clk,
   input  logic rst_pin_n,
+  output logic rst_early_n,
   output logic rst_n
 );
 
@@ -13,6 +14,8 @@ module reset_pipe (
     pipe_q <= {pipe_q[1:0], pin_q};
   end
 
+  // Ports stop accepting from the pin register, before the logic resets
+  assign rst_early_n = pin_q;
   assign rst_n = pipe_q[2];
 
 endmodule

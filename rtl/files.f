@@ -1,11 +1,12 @@
 rtl/qos_pkg.sv
 rtl/chan_banks.sv
 rtl/chan_find_first.sv
+rtl/chan_index_tree.sv
 rtl/chan_issue.sv
-rtl/chan_pick_tree.sv
 rtl/chan_picker.sv
 rtl/chan_queues.sv
 rtl/chan_record.sv
+rtl/chan_rule_gap.sv
 rtl/chan_slot.sv
 rtl/chan_urgent.sv
 rtl/clock_gate.sv

@@ -57,4 +57,18 @@ package qos_pkg;
   localparam int AGE_BITS = 6;
   localparam int METER_WINDOW = 1024;
 
+  // partition scheduling
+  localparam int AGE_LIMIT_RESET = 16;
+  localparam int QUEUE_COST = 16;
+  localparam int QUANTUM_RESET = 16;
+  localparam int DEFICIT_BITS = 9;
+  localparam int PRE_HOLD = 16;
+
+  // Bank and window timers of the partition count picks of one subchannel,
+  // two cycles each. A rule of N cycles loads this value when its first
+  // command leaves. The previous-pick bypass holds the pick right after it.
+  function automatic int pick_wait(int cycles);
+    return (cycles + 1) / 2 - 1;
+  endfunction
+
 endpackage

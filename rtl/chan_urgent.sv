@@ -1,0 +1,157 @@
+// Urgent slot of each subchannel for the age bound.
+// A scan finds the largest age among a subchannel's queued slots at order
+// count zero, one bit every two cycles from the top, then the lowest slot with
+// that age, and then makes it urgent if that age has reached the age limit.
+// The slot stays urgent until its column command leaves. The scans alternate
+// between the subchannels, so each urgent slot is renewed every 28 cycles.
+module chan_urgent
+  import qos_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 phase,
+  input  logic [AGE_BITS-1:0]  age_limit,
+
+  output logic                 scan_sub,
+  output logic [AGE_BITS-1:0]  scan_age,
+  input  logic [NUM_SLOTS-1:0] scan_hits,
+
+  input  logic                 column_event,
+  input  logic [SLOT_BITS-1:0] event_slot,
+
+  output logic                 urgent_active,
+  output logic [SLOT_BITS-1:0] urgent_slot
+);
+
+  localparam logic [2:0] FIND_STEP = 3'(AGE_BITS);
+  localparam logic [2:0] PROMOTE_STEP = 3'(AGE_BITS + 1);
+
+  logic [2:0]           step_q;
+  logic                 settle_q;
+  logic                 sub_q;
+  logic [AGE_BITS-1:0]  best_q;
+  logic [AGE_BITS-1:0]  scan_age_q;
+  logic                 any_q;
+  logic                 found_q;
+  logic [SLOT_BITS-1:0] found_slot_q;
+  logic                 valid_q [2];
+  logic [SLOT_BITS-1:0] slot_q [2];
+
+  logic                 any_hit;
+  logic [SLOT_BITS-1:0] first_hit;
+  logic                 promote;
+  logic                 leaves;
+
+  assign scan_sub = sub_q;
+  assign scan_age = scan_age_q;
+
+  chan_index_tree #(
+    .WIDTH(NUM_SLOTS)
+  ) u_first (
+    .request(scan_hits),
+    .any(any_hit),
+    .index(first_hit)
+  );
+
+  // Each bit takes a cycle to test and a cycle to settle, since the OR over
+  // all slots and the next test value do not fit in one.
+  always_ff @(posedge clk) begin
+    any_q <= any_hit;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [AGE_BITS-1:0] best;
+    if (!rst_n) begin
+      step_q <= '0;
+      settle_q <= 1'b0;
+      sub_q <= 1'b0;
+      best_q <= '0;
+      scan_age_q <= AGE_BITS'(1) << (AGE_BITS - 1);
+    end else if (step_q == PROMOTE_STEP) begin
+      step_q <= '0;
+      settle_q <= 1'b0;
+      sub_q <= ~sub_q;
+      best_q <= '0;
+      scan_age_q <= AGE_BITS'(1) << (AGE_BITS - 1);
+    end else if (step_q == FIND_STEP) begin
+      step_q <= PROMOTE_STEP;
+    end else if (!settle_q) begin
+      settle_q <= 1'b1;
+    end else begin
+      best = any_q ? scan_age_q : best_q;
+      settle_q <= 1'b0;
+      step_q <= step_q + 3'd1;
+      best_q <= best;
+      if (step_q + 3'd1 < FIND_STEP) begin
+        scan_age_q <= best | (AGE_BITS'(1) << (3'(AGE_BITS - 2) - step_q));
+      end else begin
+        scan_age_q <= best;
+      end
+    end
+  end
+
+  // The slot found must not be one whose column command has left since, at
+  // the edge that found it or later.
+  logic                 event_column_q;
+  logic [SLOT_BITS-1:0] event_slot_q;
+
+  always_ff @(posedge clk) begin
+    event_column_q <= column_event && phase == sub_q;
+    event_slot_q <= event_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_q == FIND_STEP) begin
+      found_q <= any_hit && age_limit != '0 && best_q >= age_limit;
+      found_slot_q <= first_hit;
+    end
+  end
+
+  assign leaves = (column_event && phase == sub_q && event_slot == found_slot_q)
+                  || (event_column_q && event_slot_q == found_slot_q);
+  assign promote = found_q && !leaves;
+
+  logic                 next_valid [2];
+  logic [SLOT_BITS-1:0] next_slot [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_sub
+    always_comb begin
+      next_valid[s] = valid_q[s];
+      next_slot[s] = slot_q[s];
+      if (step_q == PROMOTE_STEP && sub_q == 1'(s)) begin
+        next_valid[s] = promote;
+        next_slot[s] = found_slot_q;
+      end else if (column_event && phase == 1'(s) && event_slot == slot_q[s]) begin
+        next_valid[s] = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q[s] <= 1'b0;
+        slot_q[s] <= '0;
+      end else begin
+        valid_q[s] <= next_valid[s];
+        slot_q[s] <= next_slot[s];
+      end
+    end
+  end
+
+  // the urgent slot of the subchannel in the next phase, registered
+  logic                 phase_valid_q;
+  logic [SLOT_BITS-1:0] phase_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_valid_q <= 1'b0;
+      phase_slot_q <= '0;
+    end else begin
+      phase_valid_q <= next_valid[~phase];
+      phase_slot_q <= next_slot[~phase];
+    end
+  end
+
+  assign urgent_active = phase_valid_q;
+  assign urgent_slot = phase_slot_q;
+
+endmodule

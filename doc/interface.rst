@@ -451,14 +451,18 @@ rules in this document.
 Age bound. Each slot counts its age in ticks of 16 cycles from allocation,
 saturating at 63. The ticks are common to all slots, so a slot is aged between
 ``16 * (AGE_LIMIT - 1)`` and ``16 * AGE_LIMIT`` cycles after allocation. Only a
-slot whose column command is still pending can be aged. On
-each subchannel the aged slot with the largest age (the lowest slot number on
-a tie) whose order count is zero is urgent. While a subchannel has an urgent slot, it issues only the
-commands that the urgent slot needs (PRE, ACT, then its RD or WR) and refresh,
-and every other request waits. A slot that becomes urgent therefore issues its
-column command within 256 cycles, unless a refresh is owed four times over.
-A slot still waiting behind a same-line order count is never urgent, so the
-older request that it waits for is served first.
+slot whose column command is still pending can be aged. On each subchannel the
+aged slot with the largest age (the lowest slot number on a tie) whose order
+count is zero is urgent. The urgent slot's commands come before every other
+request command of its subchannel, whatever the deficits and caps. While it
+waits, no other slot may send a command to its bank, no other ACT is sent on
+the subchannel while the urgent slot needs an ACT, and no column command of
+the other direction (a WR for an urgent RD, or the reverse) is sent on the
+subchannel. Other commands go on, so the subchannel keeps its throughput. A
+slot that becomes urgent issues its column command within 256 cycles, unless a
+refresh of its bank comes between. A slot still waiting behind a same-line
+order count is never urgent, so the older request that it waits for is served
+first.
 
 Completions and records
 ~~~~~~~~~~~~~~~~~~~~~~~

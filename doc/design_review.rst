@@ -200,9 +200,13 @@ Second review
        capped LD loses to uncapped queues on other banks. Guarding only its
        own bank never lets it issue.
      - serious
-     - The oldest aged slot of a subchannel (order count zero) is urgent.
-       While it exists the subchannel issues only its commands and refresh,
-       so it issues within 256 cycles.
+     - The oldest aged slot of a subchannel (order count zero) is urgent. It
+       comes before every other request command whatever deficits and caps,
+       and blocks other commands to its bank, other ACTs while it needs one
+       and column commands of the other direction. It issues within 256
+       cycles. Stopping every other command, the first form of this fix,
+       collapsed a saturated channel to under 100 requests per 1,000 cycles
+       in the partition's unit bench.
      - Bench run ``capped`` (aged-slot phase); assertion of the bound.
      - open
    * - S2

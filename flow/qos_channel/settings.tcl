@@ -1,0 +1,54 @@
+# Channel partition settings by stage
+
+set design qos_channel
+set macros {fakeregfile_128x64}
+
+# Floorplan
+set core_utilization 62.0
+set core_aspect 1.21
+set repair_growth 4.0
+set core_margin 1.08
+set die_step 1.728
+set site asap7sc7p5t
+set west_macro {*u_payload_a[./]*}
+set east_macro {*u_payload_b[./]*}
+set macro_halo 2.16
+set macro_grid_halo 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_layer M5
+set pin_order {
+  req_valid req_data slot_release
+  cmd_valid cmd_data
+  cpl_valid cpl_data
+  clk rst_n
+  rec_valid rec_data rec_credit
+  free_valid free_slot
+  qos_valid qos_queue qos_quantum qos_cap
+  cfg_valid cfg_addr cfg_data
+  stale
+  mbist_in mbist_out
+  scan_en test_mode scan_in scan_out
+}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.48 pitch 10.8 offset 2.16}
+set macro_strap {width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
+set via67_cut_pitch 0.078
+
+# Scan
+set scan_enable scan_en
+set scan_chains 8
+set scan_chain_limit 1350
+
+# Placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* DHL* DLL* ICG*}
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+set placement_density 0.70

@@ -1,0 +1,25 @@
+# Top level placement
+
+source flow/common/libraries.tcl
+source flow/common/stages.tcl
+source flow/trencin_qos/settings.tcl
+set_thread_count $::env(THREADS)
+
+load_stage 3_scan SS $macros
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+global_placement -timing_driven -density $placement_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_threshold_shares
+
+save_stage 4_place

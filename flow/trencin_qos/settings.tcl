@@ -1,0 +1,71 @@
+# Top level settings by stage
+
+set design trencin_qos
+set partition qos_channel
+set strip_macros {fakeregfile_32x46 fakeregfile_64x64}
+set macros [concat $strip_macros $partition]
+set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
+
+# Floorplan
+set core_margin_x 1.728
+set core_margin_y 1.62
+set channel_width 10.368
+set strip_height 55.08
+set strip_utilization 40.0
+set site asap7sc7p5t
+set partition_halo 2.16
+set macro_halo 2.16
+set row_min_width 14.0
+set fifo_macro {*u_cpl_fifo%d[./]*}
+set bytes_macro {*u_stats[./]u_bytes_ram[./]*}
+set latency_macro {*u_stats[./]u_latency_ram[./]*}
+set statistics_offset 17.28
+set statistics_gap 19.44
+set pin_clearance 8.1
+set macro_grid_halo 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set north_layer M5
+set west_layer M4
+set channel_fraction 0.4
+set north_order {
+  req_valid req_ready req_data rsp_valid rsp_ready rsp_data
+  cmd0_valid cmd0_data cpl0_valid cpl0_data
+  cmd1_valid cmd1_data cpl1_valid cpl1_data
+  cmd2_valid cmd2_data cpl2_valid cpl2_data
+  cmd3_valid cmd3_data cpl3_valid cpl3_data
+}
+set west_order {
+  axil_awvalid axil_awready axil_awaddr
+  axil_wvalid axil_wready axil_wdata axil_wstrb
+  axil_bvalid axil_bready axil_bresp
+  axil_arvalid axil_arready axil_araddr
+  axil_rvalid axil_rready axil_rdata axil_rresp
+  scan_en scan_in scan_out test_mode
+  clk ctrl_clk rst_n ctrl_rst_n
+}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.48 pitch 10.8 offset 2.16}
+set m8_strap {width 1.6 spacing 1.6 pitch 20.0 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 25.0 offset 5.0}
+set macro_strap {width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
+set via67_cut_pitch 0.078
+set via89_cut_pitch 0.114
+
+# Scan
+set scan_enable scan_en
+set scan_chains 4
+set scan_chain_limit 1350
+
+# Placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* DHL* DLL* ICG*}
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set placement_density 0.60

@@ -41,6 +41,9 @@ module chan_banks
   output logic                write_mode,
 
   input  logic                urgent_active,
+  input  logic [1:0]          urgent_bank,
+  input  logic [4:0]          urgent_index [2],
+  output logic                urgent_closed,
   output logic                refresh_valid,
   output logic                refresh_forced,
   output logic [2:0]          refresh_op,
@@ -312,6 +315,52 @@ module chan_banks
 
   // Windows of the subchannel in the next phase, registered. The coming edge
   // only counts that subchannel down, so a count of one or less opens it.
+  // Both subchannels' values are formed first and the phase only selects
+  // them at the register, since it reaches far.
+  logic [7:0] read_open_sub [2];
+  logic [7:0] write_open_sub [2];
+  logic [7:0] activate_open_sub [2];
+  logic [3:0] recovering_sub [2];
+  logic       hold_sub [2];
+  logic       urgent_closed_sub [2];
+  logic [7:0] group_closed_sub [2];
+  logic [7:0] group_precharge_sub [2];
+  logic       refresh_due_sub [2];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      logic       faw_free;
+      logic [2:0] debt_next;
+      logic [5:0] urgent_bank_index;
+      faw_free = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        faw_free = faw_free | (faw_q[s][k] <= 3'd1);
+        recovering_sub[s][k] = recovery_q[s][k] > 7'd1;
+      end
+      for (int g = 0; g < 8; g++) begin
+        logic [5:0] b;
+        read_open_sub[s][g] = read_wait_q[s][g] <= 5'd1;
+        write_open_sub[s][g] = write_wait_q[s][g] <= 4'd1;
+        activate_open_sub[s][g] = activate_wait_q[s][g] <= 2'd1 && faw_free;
+        b = {1'(s), 3'(g), turn_q[s]};
+        group_closed_sub[s][g] = !bank_open_q[b] && bank_ready_q[b] <= 4'd1;
+        group_precharge_sub[s][g] = bank_open_q[b] && bank_pre_q[b] <= 5'd1;
+      end
+      debt_next = debt_q[s];
+      if (interval_q == REFI_BITS'(T_REFI_SB - 1) && debt_next != 3'(REFRESH_DEBT_MAX)) begin
+        debt_next = debt_next + 3'd1;
+      end
+      hold_sub[s] = debt_next == 3'(REFRESH_DEBT_MAX);
+      refresh_due_sub[s] = debt_q[s] != 3'd0 || interval_q == REFI_BITS'(T_REFI_SB - 1);
+      // The urgent slot needs an ACT while its bank is closed, unless it
+      // waits out a refresh of its bank index, which is exempt from its bound
+      // and would hold every other ACT back for up to tRFCsb.
+      urgent_bank_index = {1'(s), urgent_index[s]};
+      urgent_closed_sub[s] = !bank_open_q[urgent_bank_index] && recovery_q[s][urgent_index[s][1:0]] <= 7'd1
+                             && !(hold_sub[s] && turn_q[s] == urgent_index[s][1:0]);
+    end
+  end
+
   logic [7:0] read_open_q;
   logic [7:0] write_open_q;
   logic [7:0] activate_open_q;
@@ -319,29 +368,23 @@ module chan_banks
   logic       hold_valid_q;
   logic [1:0] hold_bank_q;
   logic       last_write_next_q;
+  logic       urgent_closed_q;
+  logic [7:0] group_closed_q;
+  logic [7:0] group_precharge_q;
+  logic       refresh_due_q;
 
   always_ff @(posedge clk) begin
-    logic       next;
-    logic       faw_free;
-    logic [2:0] debt_next;
-    next = ~phase;
-    faw_free = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      faw_free = faw_free | (faw_q[next][k] <= 3'd1);
-      recovering_q[k] <= recovery_q[next][k] > 7'd1;
-    end
-    for (int g = 0; g < 8; g++) begin
-      read_open_q[g] <= read_wait_q[next][g] <= 5'd1;
-      write_open_q[g] <= write_wait_q[next][g] <= 4'd1;
-      activate_open_q[g] <= activate_wait_q[next][g] <= 2'd1 && faw_free;
-    end
-    debt_next = debt_q[next];
-    if (interval_q == REFI_BITS'(T_REFI_SB - 1) && debt_next != 3'(REFRESH_DEBT_MAX)) begin
-      debt_next = debt_next + 3'd1;
-    end
-    hold_valid_q <= debt_next == 3'(REFRESH_DEBT_MAX);
-    hold_bank_q <= turn_q[next];
-    last_write_next_q <= last_write_q[next];
+    read_open_q <= read_open_sub[~phase];
+    write_open_q <= write_open_sub[~phase];
+    activate_open_q <= activate_open_sub[~phase];
+    recovering_q <= recovering_sub[~phase];
+    hold_valid_q <= hold_sub[~phase];
+    hold_bank_q <= turn_q[~phase];
+    last_write_next_q <= last_write_q[~phase];
+    urgent_closed_q <= urgent_closed_sub[~phase];
+    group_closed_q <= group_closed_sub[~phase];
+    group_precharge_q <= group_precharge_sub[~phase];
+    refresh_due_q <= refresh_due_sub[~phase];
   end
 
   // The slots fold in the previous pick of the subchannel in phase.
@@ -356,30 +399,20 @@ module chan_banks
   assign hold_valid = hold_valid_q;
   assign hold_bank = hold_bank_q;
 
+  // Whether the urgent slot needs an ACT. The previous pick is not in it yet,
+  // and in the first cycle after a promotion it still speaks of the slot that
+  // was urgent before, so at worst one ACT passes or waits in vain.
+  assign urgent_closed = urgent_closed_q;
+
   // Refresh candidate of the subchannel in phase. The REFsb needs its bank
   // index closed and past tRP in all eight groups; until then we precharge
   // the lowest open group that may be precharged. The group state comes
   // registered from the cycle before, like the windows. While the subchannel
-  // has an urgent slot only a forced refresh goes, so that no tRFCsb lands
-  // on the urgent slot's bank.
-  logic [7:0] group_closed_q;
-  logic [7:0] group_precharge_q;
-  logic       refresh_due_q;
+  // has an urgent slot, a refresh of the urgent slot's bank index goes only
+  // when it is forced, so that no tRFCsb lands on that bank unless it must.
   logic [7:0] group_closed;
   logic [7:0] group_precharge;
   logic [7:0] group_take;
-
-  always_ff @(posedge clk) begin
-    logic       next;
-    logic [5:0] b;
-    next = ~phase;
-    for (int g = 0; g < 8; g++) begin
-      b = {next, 3'(g), turn_q[next]};
-      group_closed_q[g] <= !bank_open_q[b] && bank_ready_q[b] <= 4'd1;
-      group_precharge_q[g] <= bank_open_q[b] && bank_pre_q[b] <= 5'd1;
-    end
-    refresh_due_q <= debt_q[next] != 3'd0 || interval_q == REFI_BITS'(T_REFI_SB - 1);
-  end
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
@@ -397,7 +430,7 @@ module chan_banks
     refresh_bg = '0;
     refresh_op = CMD_REFSB;
     refresh_valid = 1'b0;
-    if (refresh_due_q && !refresh && (hold_valid_q || !urgent_active)) begin
+    if (refresh_due_q && !refresh && (hold_valid_q || !urgent_active || urgent_bank != hold_bank_q)) begin
       if (&group_closed) begin
         refresh_valid = 1'b1;
       end else if (|group_take) begin

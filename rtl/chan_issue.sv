@@ -20,9 +20,14 @@ module chan_issue
   output logic [CMD_BITS-1:0]  cmd_data
 );
 
+  // Bits 47:31 are zero in every command, so only the fields below them are
+  // registered.
+  localparam int USED_BITS = 31;
+
   logic [COL_BITS-1:0]  column;
   logic [WBUF_BITS-1:0] write_buffer;
-  logic [CMD_BITS-1:0]  command;
+  logic [USED_BITS-1:0] command;
+  logic [USED_BITS-1:0] command_q;
 
   assign column = payload[COL_BITS-1:0];
   assign write_buffer = payload[COL_BITS+1+:WBUF_BITS];
@@ -56,12 +61,14 @@ module chan_issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_valid <= 1'b0;
-      cmd_data <= '0;
+      command_q <= '0;
     end else begin
       cmd_valid <= pick_valid;
-      cmd_data <= pick_valid ? command : '0;
+      command_q <= pick_valid ? command : '0;
     end
   end
+
+  assign cmd_data = {(CMD_BITS - USED_BITS)'(0), command_q};
 
   // DRAM timing rules, as distances between the cycles of two commands
   logic [2:0] sent_op;

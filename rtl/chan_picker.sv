@@ -49,8 +49,11 @@ module chan_picker
   output logic [SLOT_BITS-1:0] pick_slot
 );
 
+  localparam int HALF = NUM_SLOTS / 2;
+
   logic [2:0] rank_q [NUM_SLOTS];
-  logic [6:1] present_q;
+  logic [6:1] present_low_q;
+  logic [6:1] present_high_q;
   logic       refresh_valid_q;
   logic       refresh_forced_q;
   logic [2:0] refresh_op_q;
@@ -63,17 +66,21 @@ module chan_picker
       for (int i = 0; i < NUM_SLOTS; i++) begin
         rank_q[i] <= '0;
       end
-      present_q <= '0;
+      present_low_q <= '0;
+      present_high_q <= '0;
       refresh_valid_q <= 1'b0;
     end else begin
       rank_q <= rank;
       refresh_valid_q <= refresh_valid;
       for (int r = 1; r <= 6; r++) begin
-        logic [NUM_SLOTS-1:0] ranked;
-        for (int i = 0; i < NUM_SLOTS; i++) begin
-          ranked[i] = rank[i] == 3'(r);
+        logic [HALF-1:0] ranked_low;
+        logic [HALF-1:0] ranked_high;
+        for (int i = 0; i < HALF; i++) begin
+          ranked_low[i] = rank[i] == 3'(r);
+          ranked_high[i] = rank[HALF+i] == 3'(r);
         end
-        present_q[r] <= |ranked;
+        present_low_q[r] <= |ranked_low;
+        present_high_q[r] <= |ranked_high;
       end
     end
   end
@@ -87,9 +94,12 @@ module chan_picker
 
   // Queues with an eligible slot, for the queue choice. We look at eight
   // queues in each pick cycle, so each subchannel's view is renewed every
-  // eight cycles.
+  // eight cycles. The view of the subchannel in phase and that of the other
+  // swap at every edge, like the deficits.
   logic [1:0]            group_q;
-  logic [NUM_QUEUES-1:0] eligible_queues_q [2];
+  logic [NUM_QUEUES-1:0] current_queues_q;
+  logic [NUM_QUEUES-1:0] other_queues_q;
+  logic [NUM_QUEUES-1:0] seen_queues;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,34 +109,46 @@ module chan_picker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    seen_queues = other_queues_q;
     for (int k = 0; k < 8; k++) begin
       logic [NUM_SLOTS-1:0] member;
       for (int i = 0; i < NUM_SLOTS; i++) begin
         member[i] = rank_q[i] != 3'd0 && slot_queue[i] == {group_q, 3'(k)};
       end
-      if (!rst_n) begin
-        eligible_queues_q[0][{group_q, 3'(k)}] <= 1'b0;
-        eligible_queues_q[1][{group_q, 3'(k)}] <= 1'b0;
-      end else begin
-        eligible_queues_q[~phase][{group_q, 3'(k)}] <= |member;
-      end
+      seen_queues[{group_q, 3'(k)}] = |member;
     end
   end
 
-  assign eligible_queues = eligible_queues_q[phase];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_queues_q <= '0;
+      other_queues_q <= '0;
+    end else begin
+      current_queues_q <= seen_queues;
+      other_queues_q <= current_queues_q;
+    end
+  end
 
-  // slots of the highest rank present
+  assign eligible_queues = current_queues_q;
+
+  // Slots of the highest rank present, and the half that holds the lowest
+  // of them. The half is known from the registers early in the cycle, so
+  // each half runs its own 64-wide search and the halves meet in one select.
   logic [6:1]           top;
+  logic                 low_half;
+  logic                 any;
   logic [NUM_SLOTS-1:0] request;
 
   always_comb begin
     top = '0;
     for (int r = 6; r >= 1; r--) begin
-      if (present_q[r] && top == '0) begin
+      if ((present_low_q[r] || present_high_q[r]) && top == '0) begin
         top[r] = 1'b1;
       end
     end
+    low_half = |(top & present_low_q);
+    any = top != '0;
     for (int i = 0; i < NUM_SLOTS; i++) begin
       request[i] = 1'b0;
       for (int r = 1; r <= 6; r++) begin
@@ -135,47 +157,63 @@ module chan_picker
     end
   end
 
-  // Lowest slot of that rank. The index comes from a select tree, since it
-  // addresses payload A before the edge; the fields from a one-hot multiplexer.
-  localparam int FIELD_BITS = 3 + 3 + 2 + ROW_BITS + 4 + 5 + 1;
+  // Lowest slot of that rank in each half. The index comes from a select
+  // tree, since it addresses payload A before the edge, and the fields from
+  // a one-hot multiplexer.
+  localparam int FIELD_BITS = 4 + 3 + 2 + ROW_BITS + 4 + 5 + 1;
 
-  logic [NUM_SLOTS-1:0]  onehot;
-  logic [SLOT_BITS-1:0]  index;
-  logic                  any;
-  logic [FIELD_BITS-1:0] fields [NUM_SLOTS];
-  logic [FIELD_BITS-1:0] picked;
-
-  chan_index_tree #(
-    .WIDTH(NUM_SLOTS)
-  ) u_tree (
-    .request(request),
-    .any(any),
-    .index(index)
-  );
-
-  chan_find_first #(
-    .WIDTH(NUM_SLOTS)
-  ) u_first (
-    .request(request),
-    .onehot(onehot),
-    .index(),
-    .any()
-  );
+  logic [HALF-1:0]        onehot [2];
+  logic [SLOT_BITS-2:0]   half_index [2];
+  logic [FIELD_BITS-1:0]  half_picked [2];
+  logic [FIELD_BITS-1:0]  fields [NUM_SLOTS];
+  logic [SLOT_BITS-1:0]   index;
+  logic [FIELD_BITS-1:0]  picked;
 
   always_comb begin
     for (int i = 0; i < NUM_SLOTS; i++) begin
-      fields[i] = {slot_op[i], slot_bg[i], slot_bank[i], slot_row[i], slot_tag[i], slot_queue[i], slot_gen[i]};
-    end
-    for (int b = 0; b < FIELD_BITS; b++) begin
-      logic [NUM_SLOTS-1:0] column;
-      for (int i = 0; i < NUM_SLOTS; i++) begin
-        column[i] = fields[i][b];
-      end
-      picked[b] = |(onehot & column);
+      fields[i] = {slot_op[i] == CMD_ACT, slot_op[i] == CMD_PRE, slot_op[i] == CMD_RD, slot_op[i] == CMD_WR,
+                   slot_bg[i], slot_bank[i], slot_row[i], slot_tag[i], slot_queue[i], slot_gen[i]};
     end
   end
 
-  logic [2:0]          field_op;
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    chan_index_tree #(
+      .WIDTH(HALF)
+    ) u_tree (
+      .request(request[h*HALF+:HALF]),
+      .any(),
+      .index(half_index[h])
+    );
+
+    chan_find_first #(
+      .WIDTH(HALF)
+    ) u_first (
+      .request(request[h*HALF+:HALF]),
+      .onehot(onehot[h]),
+      .index(),
+      .any()
+    );
+
+    always_comb begin
+      for (int b = 0; b < FIELD_BITS; b++) begin
+        logic [HALF-1:0] column;
+        for (int i = 0; i < HALF; i++) begin
+          column[i] = fields[h*HALF+i][b];
+        end
+        half_picked[h][b] = |(onehot[h] & column);
+      end
+    end
+  end
+
+  assign index = low_half ? {1'b0, half_index[0]} : {1'b1, half_index[1]};
+  assign picked = low_half ? half_picked[0] : half_picked[1];
+
+  // The command travels decoded through the multiplexer, so that the flags
+  // that reach every slot and bank leave it through one gate.
+  logic                field_activate;
+  logic                field_precharge;
+  logic                field_read;
+  logic                field_write;
   logic [2:0]          field_bg;
   logic [1:0]          field_bank;
   logic [ROW_BITS-1:0] field_row;
@@ -183,11 +221,13 @@ module chan_picker
   logic [4:0]          field_queue;
   logic                field_gen;
 
-  assign {field_op, field_bg, field_bank, field_row, field_tag, field_queue, field_gen} = picked;
+  assign {field_activate, field_precharge, field_read, field_write, field_bg, field_bank, field_row, field_tag,
+          field_queue, field_gen} = picked;
 
   // slot or refresh
-  logic take_refresh;
-  logic take_slot;
+  logic       take_refresh;
+  logic       take_slot;
+  logic [2:0] next_op;
 
   assign take_refresh = refresh_valid_q && (refresh_forced_q || !any);
   assign take_slot = any && !take_refresh;
@@ -195,12 +235,14 @@ module chan_picker
   assign read_enable = take_slot;
   assign read_address = index;
 
-  logic [2:0] next_op;
+  always_comb begin
+    next_op = refresh_op_q;
+    if (!take_refresh) begin
+      next_op = ({3{field_activate}} & CMD_ACT) | ({3{field_precharge}} & CMD_PRE) | ({3{field_read}} & CMD_RD)
+                | ({3{field_write}} & CMD_WR);
+    end
+  end
 
-  assign next_op = take_refresh ? refresh_op_q : field_op;
-
-  // The command is kept both as its code and decoded, since the decoded
-  // flags reach every slot and bank.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
@@ -213,11 +255,11 @@ module chan_picker
     end else begin
       pick_valid <= take_slot || take_refresh;
       pick_from_slot <= take_slot;
-      pick_activate <= (take_slot || take_refresh) && next_op == CMD_ACT;
-      pick_precharge <= (take_slot || take_refresh) && next_op == CMD_PRE;
-      pick_read <= take_slot && next_op == CMD_RD;
-      pick_write <= take_slot && next_op == CMD_WR;
-      pick_refresh <= take_refresh && next_op == CMD_REFSB;
+      pick_activate <= take_slot && field_activate;
+      pick_precharge <= (take_slot && field_precharge) || (take_refresh && refresh_op_q == CMD_PRE);
+      pick_read <= take_slot && field_read;
+      pick_write <= take_slot && field_write;
+      pick_refresh <= take_refresh && refresh_op_q == CMD_REFSB;
     end
   end
 

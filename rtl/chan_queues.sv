@@ -12,7 +12,6 @@ module chan_queues
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    phase,
 
   input  logic                    qos_valid,
   input  logic [4:0]              qos_queue,
@@ -34,9 +33,15 @@ module chan_queues
   logic [QUANTUM_BITS-1:0] quantum_q [NUM_QUEUES];
   logic [NUM_QUEUES-1:0]   cap_q;
 
-  logic signed [DEFICIT_BITS-1:0] deficit_q [2][NUM_QUEUES];
-  logic                           choice_valid_q [2];
-  logic [4:0]                     choice_q [2];
+  // The state of the subchannel in phase sits in the current registers and
+  // that of the other in the other registers, and the two swap at every
+  // edge, so nothing here selects by phase.
+  logic signed [DEFICIT_BITS-1:0] current_deficit_q [NUM_QUEUES];
+  logic signed [DEFICIT_BITS-1:0] other_deficit_q [NUM_QUEUES];
+  logic                           current_valid_q;
+  logic                           other_valid_q;
+  logic [4:0]                     current_choice_q;
+  logic [4:0]                     other_choice_q;
 
   // quantum and cap table
   always_ff @(posedge clk) begin
@@ -54,7 +59,6 @@ module chan_queues
   assign capped = cap_q;
 
   // choice for the subchannel in phase
-  logic                  picking;
   logic [NUM_QUEUES-1:0] positive;
   logic [NUM_QUEUES-1:0] candidates [4];
   logic [NUM_QUEUES-1:0] at_or_after;
@@ -64,12 +68,10 @@ module chan_queues
   logic [4:0]            next_choice;
   logic                  replenish;
 
-  assign picking = phase;
-
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      positive[q] = deficit_q[picking][q] > 0;
-      at_or_after[q] = 5'(q) >= choice_q[picking];
+      positive[q] = current_deficit_q[q] > 0;
+      at_or_after[q] = 5'(q) >= current_choice_q;
     end
   end
 
@@ -111,35 +113,28 @@ module chan_queues
     end
   end
 
+  // The choice serves this subchannel's next eligibility, when it is the
+  // current one again, and the slots read it from there.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      choice_valid_q[0] <= 1'b0;
-      choice_valid_q[1] <= 1'b0;
-      choice_q[0] <= '0;
-      choice_q[1] <= '0;
+      current_valid_q <= 1'b0;
+      other_valid_q <= 1'b0;
+      current_choice_q <= '0;
+      other_choice_q <= '0;
     end else begin
-      choice_valid_q[picking] <= next_valid;
+      current_valid_q <= other_valid_q;
+      current_choice_q <= other_choice_q;
+      other_valid_q <= next_valid;
       if (next_valid) begin
-        choice_q[picking] <= next_choice;
+        other_choice_q <= next_choice;
+      end else begin
+        other_choice_q <= current_choice_q;
       end
     end
   end
 
-  // the choice of the subchannel in the next phase, registered
-  logic       next_choice_valid_q;
-  logic [4:0] next_choice_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      next_choice_valid_q <= 1'b0;
-    end else begin
-      next_choice_valid_q <= choice_valid_q[~phase];
-    end
-    next_choice_q <= choice_q[~phase];
-  end
-
-  assign choice_valid = next_choice_valid_q;
-  assign choice = next_choice_q;
+  assign choice_valid = current_valid_q;
+  assign choice = current_choice_q;
 
   // the quantum is added one edge after the choice that calls for it
   logic replenish_q;
@@ -152,34 +147,30 @@ module chan_queues
     end
   end
 
-  // Deficits. A subchannel is charged on its event edge and replenished on
-  // the edge after its choice, which never coincide, so one adder serves both.
-  for (genvar s = 0; s < 2; s++) begin : g_sub
-    for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
-      logic signed [DEFICIT_BITS-1:0] deficit;
-      logic                           adding;
-      logic signed [DEFICIT_BITS:0]   step;
-      logic signed [DEFICIT_BITS:0]   next;
+  // Deficits. The current subchannel is charged for the column command in
+  // the event register, and the other one is replenished on the edge after
+  // its choice.
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
+    logic signed [DEFICIT_BITS:0] current;
+    logic signed [DEFICIT_BITS:0] other;
+    logic signed [DEFICIT_BITS:0] charged;
+    logic signed [DEFICIT_BITS:0] added;
 
-      assign adding = replenish_q && phase != 1'(s);
-      assign step = adding ? $signed({2'b00, quantum_q[q]}) : -$signed((DEFICIT_BITS + 1)'(QUEUE_COST));
-      assign next = deficit + step;
+    assign current = {current_deficit_q[q][DEFICIT_BITS-1], current_deficit_q[q]};
+    assign other = {other_deficit_q[q][DEFICIT_BITS-1], other_deficit_q[q]};
+    assign charged = (charge && charge_queue == 5'(q)) ? current - $signed((DEFICIT_BITS + 1)'(QUEUE_COST)) : current;
+    assign added = replenish_q ? other + $signed({2'b00, quantum_q[q]}) : other;
 
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          deficit <= '0;
-        end else if (adding || (charge && phase == 1'(s) && charge_queue == 5'(q))) begin
-          if (next > $signed((DEFICIT_BITS + 1)'(DEFICIT_MAX))) begin
-            deficit <= DEFICIT_BITS'(DEFICIT_MAX);
-          end else if (next < $signed((DEFICIT_BITS + 1)'(DEFICIT_MIN))) begin
-            deficit <= DEFICIT_BITS'(DEFICIT_MIN);
-          end else begin
-            deficit <= next[DEFICIT_BITS-1:0];
-          end
-        end
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        current_deficit_q[q] <= '0;
+        other_deficit_q[q] <= '0;
+      end else begin
+        current_deficit_q[q] <= (added > $signed((DEFICIT_BITS + 1)'(DEFICIT_MAX))) ? DEFICIT_BITS'(DEFICIT_MAX)
+                                : added[DEFICIT_BITS-1:0];
+        other_deficit_q[q] <= (charged < $signed((DEFICIT_BITS + 1)'(DEFICIT_MIN))) ? DEFICIT_BITS'(DEFICIT_MIN)
+                              : charged[DEFICIT_BITS-1:0];
       end
-
-      assign deficit_q[s][q] = deficit;
     end
   end
 

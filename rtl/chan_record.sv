@@ -1,7 +1,8 @@
 // Record stage: one completed slot per cycle to the completion FIFO.
-// We take the lowest done slot while a record credit is left, read its tag,
-// LD and arrival from payload B, and send the record two cycles later from the
-// output register. The slot turns recorded at the edge that takes it.
+// We choose the lowest done slot a cycle ahead, take it while a record
+// credit is left, read its tag, LD and arrival from payload B, and send the
+// record two cycles later from the output register. The slot turns recorded
+// at the edge that takes it.
 module chan_record
   import qos_pkg::*;
 (
@@ -27,22 +28,39 @@ module chan_record
   localparam int CREDIT_BITS = $clog2(RECORD_CREDITS + 1);
 
   logic [CREDIT_BITS-1:0] credits_q;
-  logic [NUM_SLOTS-1:0]   onehot;
-  logic [SLOT_BITS-1:0]   index;
-  logic                   any;
+  logic                   chosen_q;
+  logic [SLOT_BITS-1:0]   chosen_slot_q;
+  logic [NUM_SLOTS-1:0]   chosen;
   logic                   send;
+  logic                   next_any;
+  logic [SLOT_BITS-1:0]   next_slot;
 
-  chan_find_first #(
+  always_comb begin
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      chosen[i] = chosen_slot_q == SLOT_BITS'(i);
+    end
+  end
+
+  assign send = chosen_q && credits_q != '0;
+  assign take = send ? chosen : '0;
+
+  // the next choice, less the slot taken now
+  chan_index_tree #(
     .WIDTH(NUM_SLOTS)
-  ) u_first (
-    .request(done),
-    .onehot(onehot),
-    .index(index),
-    .any(any)
+  ) u_next (
+    .request(done & ~take),
+    .any(next_any),
+    .index(next_slot)
   );
 
-  assign send = any && credits_q != '0;
-  assign take = send ? onehot : '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chosen_q <= 1'b0;
+    end else begin
+      chosen_q <= next_any;
+    end
+    chosen_slot_q <= next_slot;
+  end
 
   // credits
   always_ff @(posedge clk) begin
@@ -74,8 +92,8 @@ module chan_record
   end
 
   always_ff @(posedge clk) begin
-    taken_slot_q <= index;
-    taken_bits_q <= {|(onehot & gen), |(onehot & error), |(onehot & write), |(onehot & class_bit)};
+    taken_slot_q <= chosen_slot_q;
+    taken_bits_q <= {|(chosen & gen), |(chosen & error), |(chosen & write), |(chosen & class_bit)};
     reading_slot_q <= taken_slot_q;
     reading_bits_q <= taken_bits_q;
   end
@@ -100,7 +118,7 @@ module chan_record
 
   assert property (@(posedge clk) disable iff (!rst_n) !(credit_return && !send && credits_q == CREDIT_BITS'(RECORD_CREDITS)))
     else $error("record credit returned beyond the FIFO depth");
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(take))
-    else $error("record pick is not one-hot");
+  assert property (@(posedge clk) disable iff (!rst_n) send |-> (done & chosen) != '0)
+    else $error("record of a slot that is not done");
 
 endmodule

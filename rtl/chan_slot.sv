@@ -29,17 +29,17 @@ module chan_slot
   input  logic [ROW_BITS-1:0] key_row,
   input  logic [3:0]          key_tag,
   input  logic                init_open,
-  input  logic                init_hit_fixed,
-  input  logic                init_hit_event,
-  input  logic [4:0]          init_wait_hit,
-  input  logic [4:0]          init_wait_miss,
-  input  logic                req_peer_hit,
+  input  logic                init_hit,
+  input  logic [4:0]          init_wait,
   input  logic                init_capped,
   output logic                line_match,
   output logic                peer_hit,
   output logic [6:0]          count,
   output logic                queued,
-  input  logic                count_fix,
+  input  logic                fresh,
+  input  logic                fresh_hit,
+  input  logic [4:0]          fresh_wait,
+  input  logic                fresh_alone,
   input  logic [6:0]          fix_count,
 
   input  logic                event_activate,
@@ -63,6 +63,10 @@ module chan_slot
   input  logic                stop,
   input  logic                urgent_active,
   input  logic                urgent_self,
+  input  logic [2:0]          urgent_bg,
+  input  logic [1:0]          urgent_bank,
+  input  logic                urgent_write,
+  input  logic                urgent_closed,
   input  logic                choice_valid,
   input  logic [4:0]          choice,
   input  logic                write_mode,
@@ -125,7 +129,6 @@ module chan_slot
   logic       column_event;
   logic       same_bank;
   logic       row_equal;
-  logic       init_hit;
   logic       line_decrement;
   logic       field_clk;
 
@@ -195,36 +198,56 @@ module chan_slot
     end
   end
 
-  // bank view
+  // Bank view. A new slot learns whether it is a row hit a cycle after its
+  // allocation, from the other slots of its row. Until then it is taken for a
+  // miss, and in the cycle after allocation the late answer overrides the
+  // hit flag, the countdown and the order count before anything reads them.
+  logic       hit;
+  logic [4:0] wait_count;
+  logic       late_hit;
+
+  assign late_hit = fresh && fresh_hit;
+  assign hit = hit_q || late_hit;
+  assign wait_count = late_hit ? fresh_wait : wait_q;
   assign bank_event = event_activate || event_precharge || event_read || event_write;
   assign column_event = event_read || event_write;
-  assign init_hit = init_hit_fixed ? init_hit_event : (init_open && req_peer_hit);
   assign same_bank = bank_event && sub_q == event_sub && bg == event_bg && bank == event_bank;
   assign row_equal = row == event_row;
 
+  // The flag stays correct after the slot is freed, so a free slot still
+  // tells a new request of its row that the row is open.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_q <= 1'b0;
+    end else if (alloc) begin
+      hit_q <= init_hit;
+    end else if (same_bank && event_activate) begin
+      hit_q <= row_equal;
+    end else if (same_bank && event_precharge) begin
+      hit_q <= 1'b0;
+    end else begin
+      hit_q <= hit;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (alloc) begin
-      hit_q <= init_hit;
       open_q <= init_open;
-      wait_q <= init_hit ? init_wait_hit : init_wait_miss;
+      wait_q <= init_wait;
     end else if (same_bank && event_activate) begin
       open_q <= 1'b1;
-      hit_q <= row_equal;
       wait_q <= row_equal ? WAIT_RCD : WAIT_RAS;
     end else if (same_bank && event_precharge) begin
       open_q <= 1'b0;
-      hit_q <= 1'b0;
       wait_q <= WAIT_RP;
     end else if (same_bank && event_read) begin
-      if (!hit_q && wait_q < WAIT_RD_PRE) begin
-        wait_q <= WAIT_RD_PRE;
-      end
+      wait_q <= (!hit && wait_count < WAIT_RD_PRE) ? WAIT_RD_PRE : wait_count;
     end else if (same_bank && event_write) begin
-      if (!hit_q && wait_q < WAIT_WR_PRE) begin
-        wait_q <= WAIT_WR_PRE;
-      end
-    end else if (sub_q != phase && wait_q != 5'd0) begin
-      wait_q <= wait_q - 5'd1;
+      wait_q <= (!hit && wait_count < WAIT_WR_PRE) ? WAIT_WR_PRE : wait_count;
+    end else if (sub_q != phase && wait_count != 5'd0) begin
+      wait_q <= wait_count - 5'd1;
+    end else begin
+      wait_q <= wait_count;
     end
   end
 
@@ -236,18 +259,23 @@ module chan_slot
 
   assign bank_row_equal = sub_q == key_sub && bg == key_bg && bank == key_bank && row == key_row;
   assign line_match = queued && tail_q && bank_row_equal && tag == key_tag;
-  assign peer_hit = state_q != FREE && hit_q && bank_row_equal;
-  assign line_decrement = column_event && same_bank && hit_q && tag == event_tag && !event_self
+  assign peer_hit = hit && bank_row_equal;
+  assign line_decrement = column_event && same_bank && hit && tag == event_tag && !event_self
                           && queued;
 
   // A new slot takes a placeholder count until its count is settled a cycle
-  // later from the youngest slot of its line.
+  // later from the youngest slot of its line. A slot alone on its line may
+  // issue in that cycle already.
   localparam logic [6:0] COUNT_PENDING = 7'h7f;
+
+  logic count_zero;
+
+  assign count_zero = fresh ? fresh_alone : count_q == 7'd0;
 
   always_ff @(posedge clk) begin
     if (alloc) begin
       count_q <= COUNT_PENDING;
-    end else if (count_fix) begin
+    end else if (fresh) begin
       count_q <= fix_count;
     end else if (line_decrement && count_q != 7'd0) begin
       count_q <= count_q - 7'd1;
@@ -283,23 +311,27 @@ module chan_slot
 
   // eligibility for the subchannel in phase
   logic wait_zero;
-  logic count_zero;
   logic column_ready;
   logic precharge_ready;
   logic activate_ready;
   logic held;
+  logic yields;
   logic in_choice;
   logic eligible;
 
-  assign wait_zero = wait_q == 5'd0;
-  assign count_zero = count_q == 7'd0;
+  assign wait_zero = wait_count == 5'd0;
   // The previous pick of the subchannel enters last: its bank, its column
   // command or activate, and the refresh of its bank index.
-  assign column_ready = hit_q && count_zero && (write ? write_open[bg] : read_open[bg]) && !column_event;
-  assign precharge_ready = open_q && !hit_q;
+  assign column_ready = hit && count_zero && (write ? write_open[bg] : read_open[bg]) && !column_event;
+  assign precharge_ready = open_q && !hit;
   assign activate_ready = !open_q && activate_open[bg] && !refresh_busy[bank] && !event_activate
                           && !(event_refresh && bank == event_bank);
-  assign held = stop || (hold_valid && bank == hold_bank) || (urgent_active && !urgent_self);
+  // Another slot's urgency holds back what would delay it: a command to its
+  // bank, an ACT while it needs one, and a column command the other way.
+  assign yields = urgent_active && !urgent_self
+                  && ((bg == urgent_bg && bank == urgent_bank) || (urgent_closed && !open_q)
+                      || (hit && write != urgent_write));
+  assign held = stop || (hold_valid && bank == hold_bank) || yields;
   assign eligible = queued && !same_bank && !held && wait_zero
                     && (column_ready || precharge_ready || activate_ready) && sub_q == phase;
   assign in_choice = choice_valid && queue_index == choice;
@@ -307,7 +339,9 @@ module chan_slot
   // Rank for the pick: column commands in the subchannel's current direction
   // first, then those that turn it around, then ACT and PRE; the chosen queue
   // before the other uncapped queues at each step. Rank 7 marks a slot of a
-  // capped queue that is eligible but waits until its queue is chosen.
+  // capped queue that is eligible but waits until its queue is chosen. While
+  // the subchannel has an urgent slot, rank 6 is its alone, and the column
+  // commands left all go its way, so they share ranks 5 and 4.
   logic same_direction;
   logic uncapped;
 
@@ -318,13 +352,17 @@ module chan_slot
     rank = 3'd0;
     if (eligible) begin
       rank = 3'd7;
-      if (urgent_active) begin
+      if (urgent_active && urgent_self) begin
         rank = 3'd6;
-      end else if (hit_q && same_direction) begin
+      end else if (urgent_active && hit) begin
+        if (in_choice || uncapped) begin
+          rank = in_choice ? 3'd5 : 3'd4;
+        end
+      end else if (hit && same_direction) begin
         if (in_choice || uncapped) begin
           rank = in_choice ? 3'd6 : 3'd5;
         end
-      end else if (hit_q) begin
+      end else if (hit) begin
         if (in_choice || uncapped) begin
           rank = in_choice ? 3'd4 : 3'd3;
         end
@@ -336,7 +374,7 @@ module chan_slot
 
   // next command
   always_comb begin
-    if (hit_q) begin
+    if (hit) begin
       op = write ? CMD_WR : CMD_RD;
     end else if (open_q) begin
       op = CMD_PRE;
@@ -356,14 +394,14 @@ module chan_slot
   assign free = state_q == FREE;
 
   // oldest-slot scan
-  assign scan_hit = queued && sub_q == scan_sub && count_zero && age_q >= scan_age;
+  assign scan_hit = queued && sub_q == scan_sub && count_q == 7'd0 && age_q >= scan_age;
 
   // hazards
-  assert property (@(posedge clk) disable iff (!rst_n) (line_decrement && !count_fix) |-> count_q != 7'd0)
+  assert property (@(posedge clk) disable iff (!rst_n) (line_decrement && !fresh) |-> count_q != 7'd0)
     else $error("order count underflow");
   assert property (@(posedge clk) disable iff (!rst_n) alloc |-> state_q == FREE)
     else $error("allocation of a busy slot");
-  assert property (@(posedge clk) disable iff (!rst_n) (column_event && event_self) |-> (queued && hit_q && count_zero))
+  assert property (@(posedge clk) disable iff (!rst_n) (column_event && event_self) |-> (queued && hit && count_zero))
     else $error("column command without row hit or at nonzero order count");
   assert property (@(posedge clk) disable iff (!rst_n) free_self |-> state_q == RECORDED)
     else $error("release of a slot that was not recorded");

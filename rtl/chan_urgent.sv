@@ -4,6 +4,8 @@
 // that age, and then makes it urgent if that age has reached the age limit.
 // The slot stays urgent until its column command leaves. The scans alternate
 // between the subchannels, so each urgent slot is renewed every 28 cycles.
+// Its bank and direction go out with it, so that the other slots can keep
+// away from what would delay it.
 module chan_urgent
   import qos_pkg::*;
 (
@@ -15,12 +17,19 @@ module chan_urgent
   output logic                 scan_sub,
   output logic [AGE_BITS-1:0]  scan_age,
   input  logic [NUM_SLOTS-1:0] scan_hits,
+  input  logic [2:0]           slot_bg [NUM_SLOTS],
+  input  logic [1:0]           slot_bank [NUM_SLOTS],
+  input  logic [NUM_SLOTS-1:0] slot_write,
 
   input  logic                 column_event,
   input  logic [SLOT_BITS-1:0] event_slot,
 
+  output logic [4:0]           urgent_index [2],
   output logic                 urgent_active,
-  output logic [SLOT_BITS-1:0] urgent_slot
+  output logic [SLOT_BITS-1:0] urgent_slot,
+  output logic [2:0]           urgent_bg,
+  output logic [1:0]           urgent_bank,
+  output logic                 urgent_write
 );
 
   localparam logic [2:0] FIND_STEP = 3'(AGE_BITS);
@@ -36,6 +45,9 @@ module chan_urgent
   logic [SLOT_BITS-1:0] found_slot_q;
   logic                 valid_q [2];
   logic [SLOT_BITS-1:0] slot_q [2];
+  logic [2:0]           bg_q [2];
+  logic [1:0]           bank_q [2];
+  logic                 write_q [2];
 
   logic                 any_hit;
   logic [SLOT_BITS-1:0] first_hit;
@@ -111,6 +123,24 @@ module chan_urgent
                   || (event_column_q && event_slot_q == found_slot_q);
   assign promote = found_q && !leaves;
 
+  // bank and direction of the slot found
+  logic [2:0] found_bg;
+  logic [1:0] found_bank;
+  logic       found_write;
+
+  always_comb begin
+    found_bg = '0;
+    found_bank = '0;
+    found_write = 1'b0;
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      if (found_slot_q == SLOT_BITS'(i)) begin
+        found_bg = found_bg | slot_bg[i];
+        found_bank = found_bank | slot_bank[i];
+        found_write = found_write | slot_write[i];
+      end
+    end
+  end
+
   logic                 next_valid [2];
   logic [SLOT_BITS-1:0] next_slot [2];
 
@@ -135,11 +165,31 @@ module chan_urgent
         slot_q[s] <= next_slot[s];
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bg_q[s] <= '0;
+        bank_q[s] <= '0;
+        write_q[s] <= 1'b0;
+      end else if (step_q == PROMOTE_STEP && sub_q == 1'(s) && promote) begin
+        bg_q[s] <= found_bg;
+        bank_q[s] <= found_bank;
+        write_q[s] <= found_write;
+      end
+    end
+
+    assign urgent_index[s] = {bg_q[s], bank_q[s]};
   end
 
   // the urgent slot of the subchannel in the next phase, registered
   logic                 phase_valid_q;
   logic [SLOT_BITS-1:0] phase_slot_q;
+  logic [2:0]           phase_bg_q;
+  logic [1:0]           phase_bank_q;
+  logic                 phase_write_q;
+  logic                 promoting;
+
+  assign promoting = step_q == PROMOTE_STEP && sub_q == ~phase && promote;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,7 +201,16 @@ module chan_urgent
     end
   end
 
+  always_ff @(posedge clk) begin
+    phase_bg_q <= promoting ? found_bg : bg_q[~phase];
+    phase_bank_q <= promoting ? found_bank : bank_q[~phase];
+    phase_write_q <= promoting ? found_write : write_q[~phase];
+  end
+
   assign urgent_active = phase_valid_q;
   assign urgent_slot = phase_slot_q;
+  assign urgent_bg = phase_bg_q;
+  assign urgent_bank = phase_bank_q;
+  assign urgent_write = phase_write_q;
 
 endmodule

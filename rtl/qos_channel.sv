@@ -54,7 +54,7 @@ module qos_channel
   logic                     qos_cap_q;
   logic                     cfg_valid_q;
   logic [7:0]               cfg_addr_q;
-  logic [15:0]              cfg_data_q;
+  logic [AGE_BITS-1:0]      cfg_data_q;
 
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
@@ -104,7 +104,7 @@ module qos_channel
     qos_quantum_q <= qos_quantum;
     qos_cap_q <= qos_cap;
     cfg_addr_q <= cfg_addr;
-    cfg_data_q <= cfg_data;
+    cfg_data_q <= cfg_data[AGE_BITS-1:0];
   end
 
   // request fields
@@ -159,7 +159,7 @@ module qos_channel
       phase_q <= ~phase_q;
       tick_count_q <= tick_count_q + 4'd1;
       if (cfg_valid_q && cfg_addr_q == 8'd0) begin
-        age_limit_q <= cfg_data_q[AGE_BITS-1:0];
+        age_limit_q <= cfg_data_q;
       end
     end
   end
@@ -192,16 +192,30 @@ module qos_channel
 
   // Allocation. The slot for the next request is chosen a cycle ahead: the
   // lowest slot free now, less the one taken at this edge. A slot freed at
-  // this edge becomes a candidate a cycle later.
-  logic [NUM_SLOTS-1:0] alloc;
-  logic [SLOT_BITS-1:0] alloc_index_q;
-  logic                 alloc_free_q;
-  logic [SLOT_BITS-1:0] next_index;
-  logic                 next_free;
+  // this edge becomes a candidate a cycle later. The slot is also kept
+  // decoded in groups of eight and sixteen lines, so that each slot sees its
+  // strobe through one gate, and the same lines a cycle later mark the slot
+  // allocated last.
+  localparam int LOW_BITS = 3;
+  localparam int LOW_LINES = 2 ** LOW_BITS;
+  localparam int HIGH_LINES = NUM_SLOTS / LOW_LINES;
+
+  logic [NUM_SLOTS-1:0]  alloc;
+  logic [NUM_SLOTS-1:0]  fresh;
+  logic [SLOT_BITS-1:0]  alloc_index_q;
+  logic [LOW_LINES-1:0]  alloc_low_q;
+  logic [HIGH_LINES-1:0] alloc_high_q;
+  logic [LOW_LINES-1:0]  fresh_low_q;
+  logic [HIGH_LINES-1:0] fresh_high_q;
+  logic                  alloc_free_q;
+  logic                  fix_valid_q;
+  logic [SLOT_BITS-1:0]  next_index;
+  logic                  next_free;
 
   always_comb begin
     for (int i = 0; i < NUM_SLOTS; i++) begin
-      alloc[i] = req_valid_q && alloc_index_q == SLOT_BITS'(i);
+      alloc[i] = req_valid_q && alloc_high_q[i / LOW_LINES] && alloc_low_q[i % LOW_LINES];
+      fresh[i] = fix_valid_q && fresh_high_q[i / LOW_LINES] && fresh_low_q[i % LOW_LINES];
     end
   end
 
@@ -216,6 +230,14 @@ module qos_channel
   always_ff @(posedge clk) begin
     alloc_index_q <= next_index;
     alloc_free_q <= next_free;
+    for (int k = 0; k < LOW_LINES; k++) begin
+      alloc_low_q[k] <= next_index[LOW_BITS-1:0] == LOW_BITS'(k);
+    end
+    for (int k = 0; k < HIGH_LINES; k++) begin
+      alloc_high_q[k] <= next_index[SLOT_BITS-1:LOW_BITS] == (SLOT_BITS - LOW_BITS)'(k);
+    end
+    fresh_low_q <= alloc_low_q;
+    fresh_high_q <= alloc_high_q;
   end
 
   // pick register, the event of the subchannel in phase
@@ -252,9 +274,7 @@ module qos_channel
   // left the queue.
   logic [SLOT_BITS-1:0] tail_index;
   logic                 tail_found;
-  logic                 fix_valid_q;
   logic                 fix_found_q;
-  logic [SLOT_BITS-1:0] fix_slot_q;
   logic [SLOT_BITS-1:0] fix_tail_q;
   logic [6:0]           fix_count;
 
@@ -286,7 +306,6 @@ module qos_channel
 
   always_ff @(posedge clk) begin
     fix_key_q <= key_q;
-    fix_slot_q <= alloc_index_q;
     fix_found_q <= tail_found;
     fix_tail_q <= tail_index;
   end
@@ -316,9 +335,22 @@ module qos_channel
   logic [4:0] init_wait_hit;
   logic [4:0] init_wait_miss;
   logic       req_peer_hit;
-
-  assign req_peer_hit = |slot_peer_hit;
+  logic       init_hit;
+  logic [4:0] init_wait;
   logic       init_capped;
+  logic       fresh_hit_q;
+  logic [4:0] fresh_wait_q;
+
+  // Only a command of the bank in this cycle settles the hit at once. Other
+  // row hits are found among the slots and reach the new slot a cycle later.
+  assign req_peer_hit = |slot_peer_hit;
+  assign init_hit = init_hit_fixed && init_hit_event;
+  assign init_wait = init_hit ? init_wait_hit : init_wait_miss;
+
+  always_ff @(posedge clk) begin
+    fresh_hit_q <= init_open && !init_hit_fixed && req_peer_hit;
+    fresh_wait_q <= init_wait_hit;
+  end
 
   // eligibility inputs of the subchannel in phase
   logic [7:0]            read_open;
@@ -335,6 +367,11 @@ module qos_channel
   logic [1:0]            refresh_bank;
   logic                  urgent_active;
   logic [SLOT_BITS-1:0]  urgent_slot;
+  logic [2:0]            urgent_bg;
+  logic [1:0]            urgent_bank;
+  logic                  urgent_write;
+  logic                  urgent_closed;
+  logic [4:0]            urgent_index [2];
   logic                  choice_valid;
   logic [4:0]            choice;
   logic [NUM_QUEUES-1:0] capped;
@@ -377,17 +414,17 @@ module qos_channel
       .key_row(key_row),
       .key_tag(key_tag),
       .init_open(init_open),
-      .init_hit_fixed(init_hit_fixed),
-      .init_hit_event(init_hit_event),
-      .init_wait_hit(init_wait_hit),
-      .init_wait_miss(init_wait_miss),
-      .req_peer_hit(req_peer_hit),
+      .init_hit(init_hit),
+      .init_wait(init_wait),
       .init_capped(init_capped),
       .line_match(slot_match[i]),
       .peer_hit(slot_peer_hit[i]),
       .count(slot_count[i]),
       .queued(slot_queued[i]),
-      .count_fix(fix_valid_q && fix_slot_q == SLOT_BITS'(i)),
+      .fresh(fresh[i]),
+      .fresh_hit(fresh_hit_q),
+      .fresh_wait(fresh_wait_q),
+      .fresh_alone(!fix_found_q),
       .fix_count(fix_count),
       .event_activate(pick_activate),
       .event_precharge(pick_precharge),
@@ -409,6 +446,10 @@ module qos_channel
       .stop(bist_busy),
       .urgent_active(urgent_active),
       .urgent_self(urgent_slot == SLOT_BITS'(i)),
+      .urgent_bg(urgent_bg),
+      .urgent_bank(urgent_bank),
+      .urgent_write(urgent_write),
+      .urgent_closed(urgent_closed),
       .choice_valid(choice_valid),
       .choice(choice),
       .write_mode(write_mode),
@@ -474,6 +515,9 @@ module qos_channel
     .hold_bank(hold_bank),
     .write_mode(write_mode),
     .urgent_active(urgent_active && !bist_busy),
+    .urgent_bank(urgent_bank),
+    .urgent_index(urgent_index),
+    .urgent_closed(urgent_closed),
     .refresh_valid(refresh_valid),
     .refresh_forced(refresh_forced),
     .refresh_op(refresh_op),
@@ -484,7 +528,6 @@ module qos_channel
   chan_queues u_queues (
     .clk(clk),
     .rst_n(rst_q),
-    .phase(phase_q),
     .qos_valid(qos_valid_q),
     .qos_queue(qos_queue_q),
     .qos_quantum(qos_quantum_q),
@@ -505,10 +548,17 @@ module qos_channel
     .scan_sub(scan_sub),
     .scan_age(scan_age),
     .scan_hits(slot_scan_hit),
+    .slot_bg(slot_bg),
+    .slot_bank(slot_bank),
+    .slot_write(slot_write),
     .column_event(column_event),
     .event_slot(pick_slot),
+    .urgent_index(urgent_index),
     .urgent_active(urgent_active),
-    .urgent_slot(urgent_slot)
+    .urgent_slot(urgent_slot),
+    .urgent_bg(urgent_bg),
+    .urgent_bank(urgent_bank),
+    .urgent_write(urgent_write)
   );
 
   // pick and command output

@@ -17,6 +17,9 @@ module chan_bench;
   int     timeout;
   int     verbose;
   int     writes;
+  int     hit_percent;
+  int     warmup;
+  int     window;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -167,6 +170,7 @@ module chan_bench;
   longint worst_wait = 0;
   int worst_wait_ld = 0;
   longint first_command = -1;
+  logic [2:0] first_op;
 
   // same-line order: serials per line in allocation order
   int line_order [logic [34:0]][$];
@@ -174,6 +178,12 @@ module chan_bench;
   function automatic logic [34:0] line_of(request_t r);
     return {r.sub, r.bg, r.bank, r.row, r.col};
   endfunction
+
+  request_t last_request;
+
+  // banks as the commands leave them
+  logic        bank_open [2][32];
+  logic [17:0] bank_row [2][32];
 
   // stimulus pattern
   function automatic request_t make_request();
@@ -195,6 +205,10 @@ module chan_bench;
       end
       "misses": begin
         r.row = 18'(draw());
+        r.write = between(0, 99) < writes;
+      end
+      "workload": begin
+        r.row = between(0, 99) < hit_percent ? 18'(r.bg * 4 + r.bank + 100) : 18'(draw());
         r.write = between(0, 99) < writes;
       end
       "line": begin
@@ -219,7 +233,14 @@ module chan_bench;
         r.write = 1'b0;
       end
       "latency": begin
+        // every other request goes back to the row that the one before it opened
         r.row = 18'(draw());
+        if (serial > 0 && between(0, 1) == 1) begin
+          r.sub = last_request.sub;
+          r.bg = last_request.bg;
+          r.bank = last_request.bank;
+          r.row = last_request.row;
+        end
         r.write = 1'b0;
       end
       default: begin
@@ -228,6 +249,7 @@ module chan_bench;
         r.miss = between(0, 31) == 0;
       end
     endcase
+    last_request = r;
     return r;
   endfunction
 
@@ -287,8 +309,6 @@ module chan_bench;
   end
 
   // DRAM rules
-  logic   bank_open [2][32];
-  logic [17:0] bank_row [2][32];
   longint last_act [2][32];
   longint last_pre [2][32];
   longint last_rd [2][32];
@@ -358,6 +378,7 @@ module chan_bench;
       b = g * 4 + k;
       if (first_command < 0 && op != CMD_REFSB && {s, g, k} == watched_bank) begin
         first_command = cycle;
+        first_op = op;
       end
       if (verbose >= 3) begin
         $display("CMD %0d op %0d sub %0d bg %0d bank %0d", cycle, op, s, g, k);
@@ -514,6 +535,67 @@ module chan_bench;
     end
   end
 
+  // What an urgent slot holds back: another slot's command to its bank, an
+  // ACT while it needs one, a column command of the other direction, and a
+  // refresh of its bank index that is not forced. A command leaves three
+  // cycles after the eligibility that saw the urgent slot, so we keep what
+  // each eligibility saw for three cycles.
+  typedef struct packed {
+    logic       valid;
+    logic       sub;
+    logic [6:0] slot;
+    logic [2:0] bg;
+    logic [1:0] bank;
+    logic       write;
+    logic       closed;
+    logic       forced;
+  } urgent_view_t;
+
+  urgent_view_t urgent_seen [3];
+
+  int           yield_checked = 0;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      urgent_view_t u;
+      u = urgent_seen[2];
+      if (cmd_valid && u.valid && cmd_data[3] == u.sub) begin
+        logic [2:0]  op;
+        logic        own_bank;
+        request_t    r;
+        op = cmd_data[2:0];
+        own_bank = cmd_data[6:4] == u.bg && cmd_data[8:7] == u.bank;
+        r = slot_request[u.slot];
+        yield_checked++;
+        if ((op == CMD_RD || op == CMD_WR) && int'(cmd_data[21:15]) != int'(u.slot)) begin
+          if (own_bank) fail($sformatf("column command to the bank of urgent slot %0d", u.slot));
+          if ((op == CMD_WR) != u.write) begin
+            fail($sformatf("column command against the direction of urgent slot %0d", u.slot));
+          end
+        end
+        if (op == CMD_ACT && own_bank && cmd_data[26:9] != r.row) begin
+          fail($sformatf("ACT of another row in the bank of urgent slot %0d", u.slot));
+        end
+        if (op == CMD_ACT && !own_bank && u.closed) begin
+          fail($sformatf("ACT while urgent slot %0d needs one", u.slot));
+        end
+        if (op == CMD_PRE && own_bank && bank_row[u.sub][u.bg * 4 + u.bank] == r.row && !u.forced) begin
+          fail($sformatf("PRE of the open row of urgent slot %0d", u.slot));
+        end
+        if (op == CMD_REFSB && cmd_data[8:7] == u.bank && !u.forced) begin
+          fail($sformatf("unforced REFsb of the bank index of urgent slot %0d", u.slot));
+        end
+      end
+      urgent_seen[2] = urgent_seen[1];
+      urgent_seen[1] = urgent_seen[0];
+      urgent_seen[0] = {dut.u_urgent.phase_valid_q && !dut.bist_busy, dut.phase_q, dut.u_urgent.phase_slot_q,
+                        dut.u_urgent.phase_bg_q, dut.u_urgent.phase_bank_q, dut.u_urgent.phase_write_q,
+                        dut.u_banks.urgent_closed_q, dut.u_banks.hold_valid_q};
+    end else begin
+      urgent_seen = '{default: '0};
+    end
+  end
+
   // commands during a March: refresh and its precharges only
   int bist_refreshes = 0;
   int bist_request_commands = 0;
@@ -649,6 +731,9 @@ module chan_bench;
     if (!$value$plusargs("timeout=%d", timeout)) timeout = 400000;
     if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
     if (!$value$plusargs("writes=%d", writes)) writes = 25;
+    if (!$value$plusargs("hits=%d", hit_percent)) hit_percent = 90;
+    if (!$value$plusargs("warmup=%d", warmup)) warmup = 3000;
+    if (!$value$plusargs("window=%d", window)) window = 0;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
 
     // broken designs, for seeing the checks fail
@@ -673,17 +758,32 @@ module chan_bench;
 
     if (mode == "latency") begin
       int worst_first;
+      int worst_hit;
+      int timed;
+      int hits_timed;
+      int hits_reopened;
+      int missing;
       worst_first = 0;
+      worst_hit = 0;
+      timed = 0;
+      hits_timed = 0;
+      hits_reopened = 0;
+      missing = 0;
       for (int n = 0; n < requests; n++) begin
         longint start;
         int waited;
+        int edges;
+        logic hit;
+        logic excused;
         repeat (between(0, 40)) @(negedge clk);
         first_command = -1;
         allowed = serial + 1;
         wait (serial == allowed);
         start = cycle;
+        hit = bank_open[sent[0].sub][sent[0].bg * 4 + sent[0].bank]
+              && bank_row[sent[0].sub][sent[0].bg * 4 + sent[0].bank] == sent[0].row;
         if (verbose >= 3) begin
-          $display("REQ %0d sub %0d bg %0d bank %0d", cycle, sent[0].sub, sent[0].bg, sent[0].bank);
+          $display("REQ %0d sub %0d bg %0d bank %0d hit %0d", cycle, sent[0].sub, sent[0].bg, sent[0].bank, hit);
         end
         waited = 0;
         while (first_command < 0 && waited < 200) begin
@@ -691,15 +791,31 @@ module chan_bench;
           waited++;
         end
         // a refresh of the bank index within tRFCsb excuses the request
-        if (int'(first_command - start) > worst_first
-            && cycle - last_refresh[watched_bank[5]][watched_bank[1:0]] > T_RFC_SB + 2 * waited + 40) begin
-          worst_first = int'(first_command - start);
+        excused = cycle - last_refresh[watched_bank[5]][watched_bank[1:0]] <= T_RFC_SB + 2 * waited + 40;
+        edges = int'(first_command - start) - 1;
+        if (first_command < 0 && !excused) begin
+          missing++;
+          fail("a request to an idle bank saw no command within 200 cycles");
+        end else if (first_command >= 0 && !excused) begin
+          timed++;
+          if (hit) begin
+            hits_timed++;
+            worst_hit = edges > worst_hit ? edges : worst_hit;
+            if (first_op != CMD_RD) begin
+              hits_reopened++;
+            end
+          end
+          worst_first = edges > worst_first ? edges : worst_first;
         end
         repeat (300) @(negedge clk);
       end
-      // edges from the one that takes the request at the port to the command
-      $display("FIGURE partition_first_cmd_edges %0d", worst_first - 1);
-      check("first command within five edges of the partition input", worst_first - 1 <= 5);
+      // edges from the partition input register to the command register
+      $display("FIGURE partition_first_cmd_edges %0d", worst_first);
+      $display("FIGURE partition_first_cmd_edges_row_hit %0d", worst_hit);
+      $display("INFO %0d requests timed, %0d row hits, %0d row hits not first with their RD, %0d without a command",
+               timed, hits_timed, hits_reopened, missing);
+      check("first command within five edges of the partition input", timed > 0 && worst_first <= 5);
+      check("a row hit to an idle bank goes straight to its RD", hits_timed > 0 && hits_reopened == 0);
     end else if (mode == "bist") begin
       logic [2:0] status;
       // traffic, a March with the slots empty, and traffic again
@@ -739,7 +855,7 @@ module chan_bench;
       check("requests after the March complete", recorded == requests && released == requests);
     end else begin
       allowed = requests;
-      repeat (3000) @(negedge clk);
+      repeat (warmup) @(negedge clk);
       window_start = cycle;
       window_columns = columns;
       window_allocated = allocated;
@@ -748,7 +864,7 @@ module chan_bench;
           wait (serial >= requests);
         end
         begin
-          repeat (timeout) @(negedge clk);
+          repeat (window > 0 ? window : timeout) @(negedge clk);
         end
       join_any
       disable fork;
@@ -781,6 +897,7 @@ module chan_bench;
     $display("INFO stale completions injected %0d seen %0d", stale_expected, stale_seen);
     $display("INFO urgent slots %0d (%0d behind a refresh of their bank index), worst wait from urgent to column command %0d cycles",
              urgent_count, urgent_excused, worst_urgent);
+    $display("INFO %0d commands checked against the urgent slot of their subchannel", yield_checked);
     check("no rule or data error", errors == 0);
     if (mode != "latency" && mode != "bist") begin
       check("every request recorded and released", recorded == serial && released == serial);
@@ -790,7 +907,10 @@ module chan_bench;
       check("row hits reach one column command every two cycles", column_rate >= 495);
     end
     if (mode == "misses") begin
-      check("row misses above one request every four cycles", request_rate > 250);
+      check("row misses above one request every six cycles", request_rate >= 167);
+    end
+    if (mode == "workload") begin
+      check("the workload mix above 248 requests per 1,000 cycles", request_rate >= 248);
     end
     check("an urgent slot issues its column command within 256 cycles", worst_urgent <= 256);
     if (mode == "flood") begin

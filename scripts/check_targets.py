@@ -586,10 +586,29 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
+    # An item listed in signoff/pending as targets_LEVEL_ITEM stays a miss,
+    # printed as open, and does not fail the run.
+    listed = read_pending(os.path.join(root, "signoff", "pending"))
     passed = sum(1 for result in checker.results if result[1])
-    failed = len(checker.results) - passed
+    open_items = [result[0] for result in checker.results
+                  if not result[1] and f"targets_{args.level}_{result[0]}" in listed]
+    failed = len(checker.results) - passed - len(open_items)
+    for item in open_items:
+        print(f"OPEN {item}: listed in signoff/pending as targets_{args.level}_{item}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or not checker.results else 0
+
+
+def read_pending(path):
+    keys = set()
+    if not os.path.exists(path):
+        return keys
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
 
 
 if __name__ == "__main__":

@@ -20,6 +20,25 @@ sdc = ["constraints/qos_channel/shift.sdc"]
 name = "bist"
 sdc = ["constraints/qos_channel/bist.sdc"]
 
+# Scan capture, both clocks from the scan clock with scan_en low
+[[mode]]
+name = "capture"
+sdc = ["constraints/qos_channel/capture.sdc"]
+
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+# Every partition port has half the period on each side
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]

@@ -20,6 +20,17 @@ sdc = ["constraints/trencin_qos/shift.sdc"]
 name = "bist"
 sdc = ["constraints/trencin_qos/bist.sdc"]
 
+# Scan capture, both clocks from the scan clock with scan_en low
+[[mode]]
+name = "capture"
+sdc = ["constraints/trencin_qos/capture.sdc"]
+
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/macros/fakeregfile_32x46.sv"]

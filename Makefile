@@ -1,0 +1,131 @@
+# Trencin-QOS build: synthesis and layout of both levels, model, bench and CI
+
+include tools/tools.mk
+-include model/model.mk
+
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVELS := qos_channel trencin_qos
+LEVEL ?= qos_channel
+STAGES := 1_floorplan 2_pdn 3_scan 4_place
+PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+SLVT_LIMIT := 35
+FILE_LIST := rtl/files.f
+
+.DEFAULT_GOAL := synth
+.PHONY: synth place equiv images signoff bench ci
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) place-$(level) equiv-$(level) images-$(level) signoff-$(level))
+
+synth: synth-$(LEVEL)
+place: place-$(LEVEL)
+equiv: equiv-$(LEVEL)
+images: images-$(LEVEL)
+signoff: signoff-$(LEVEL)
+
+# Content stamps
+# A stamp holds the hash of its input files and of the words given. It is
+# rewritten only when that hash changes, so a stage reruns when the content
+# of its inputs changes, not their dates. An input that is missing comes
+# back beside the stamp, and make stops at it for want of a rule.
+stamp = $(shell mkdir -p $(dir $1) && \
+  sum=$$( { printf '%s\n' '$3'; cat $2 2>/dev/null; } | sha256sum | cut -c1-64) && \
+  if [ "$$(cat $1 2>/dev/null)" != "$$sum" ]; then echo "$$sum" > $1; fi; \
+  echo $1; for file in $2; do [ -e "$$file" ] || echo "$$file"; done)
+
+# A command with its output in a log, whose end is shown if it fails
+logged = $1 > $2 2>&1 || { tail -n 40 $2; echo "failed: see $2"; exit 1; }
+
+# Synthesis
+RTL_FILES := $(FILE_LIST) $(wildcard rtl/*.sv rtl/*.svh)
+
+define synth_rules
+synth_stamp_$1 := $$(call stamp,build/$1/stamps/synth,$(RTL_FILES) constraints/$1/flow.sdc /opt/signoff/sdc.tcl tools/synth.tcl,$(GATESYN_VERSION) $$(call SYNTH,$1,$(FILE_LIST),constraints/$1/flow.sdc,build/$1/synth,$(SLVT_LIMIT)))
+
+build/$1/synth/netlist.v: $$(synth_stamp_$1)
+	rm -rf build/$1/synth
+	mkdir -p build/$1/synth
+	$$(call logged,$$(call SYNTH,$1,$(FILE_LIST),constraints/$1/flow.sdc,build/$1/synth,$(SLVT_LIMIT)),build/$1/synth/synth.log)
+	cat build/$1/synth/vt.txt build/$1/synth/flops.txt
+
+synth-$1: build/$1/synth/netlist.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# Layout stages
+# Each stage reads the database of the one before it and writes its own
+# database and DEF. The environment tells the stage script where things are.
+pnr_env = LEVEL=$1 BUILD=build/$1 PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  SDC=constraints/$1/flow.sdc NETLIST=build/$1/synth/netlist.v
+
+# Shared scripts and each level's settings: every file of the level's
+# folder but the numbered stage scripts
+flow_common = $(wildcard flow/common/*.tcl) $(filter-out flow/$1/[0-9]_%,$(wildcard flow/$1/*.tcl))
+
+# level, stage, what the stage reads from earlier steps
+define stage_rule
+stage_stamp_$1_$2 := $$(call stamp,build/$1/stamps/$2,flow/$1/$2.tcl $$(call flow_common,$1) constraints/$1/flow.sdc /opt/signoff/sdc.tcl,$(LAYPNR_VERSION) $$(call pnr_env,$1) $(PNR_RUN))
+
+build/$1/$2.odb build/$1/$2.def &: $3 $$(stage_stamp_$1_$2)
+	mkdir -p build/$1/logs
+	$$(call logged,$$(call pnr_env,$1) $$(PNR_RUN) flow/$1/$2.tcl,build/$1/logs/$2.log)
+endef
+
+# The top floorplans around the partition's abstract.
+ABSTRACT := build/qos_channel/abstract/qos_channel.lef \
+  $(foreach corner,ss tt ff,build/qos_channel/abstract/qos_channel_$(corner).lib)
+first_inputs_qos_channel := build/qos_channel/synth/netlist.v
+first_inputs_trencin_qos := build/trencin_qos/synth/netlist.v $(ABSTRACT)
+
+stage_pairs := $(join $(addsuffix :,$(wordlist 2,$(words $(STAGES)),x $(STAGES))),$(wordlist 2,$(words $(STAGES)),$(STAGES)))
+$(foreach level,$(LEVELS),\
+  $(eval $(call stage_rule,$(level),$(firstword $(STAGES)),$(first_inputs_$(level))))\
+  $(foreach pair,$(stage_pairs),\
+    $(eval $(call stage_rule,$(level),$(lastword $(subst :, ,$(pair))),build/$(level)/$(firstword $(subst :, ,$(pair))).odb))))
+
+$(foreach level,$(LEVELS),$(eval place-$(level): build/$(level)/$(lastword $(STAGES)).odb))
+
+# Abstract and timing views of the placed partition, one session a corner
+abstract_stamp := $(call stamp,build/qos_channel/stamps/5_abstract,flow/qos_channel/5_abstract.tcl $(call flow_common,qos_channel) constraints/qos_channel/flow.sdc /opt/signoff/sdc.tcl,$(LAYPNR_VERSION) $(call pnr_env,qos_channel) $(PNR_RUN))
+
+$(ABSTRACT) &: build/qos_channel/4_place.odb $(abstract_stamp)
+	mkdir -p build/qos_channel/logs
+	$(call logged,$(call pnr_env,qos_channel) $(PNR_RUN) flow/qos_channel/5_abstract.tcl,build/qos_channel/logs/5_abstract.log)
+
+# Pictures
+# openroad draws each stage's DEF without a display. Cells under a pixel
+# are not drawn, so the wide top needs a wider picture.
+image_lefs_trencin_qos := build/qos_channel/abstract/qos_channel.lef
+image_width_qos_channel := 1600
+image_width_trencin_qos := 3000
+
+define image_rule
+build/$1/images/$2.png: build/$1/$2.def $(image_lefs_$1)
+	$$(call logged,DEF=$$< IMAGE=$$@ LEFS="$(image_lefs_$1)" WIDTH=$(image_width_$1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl,build/$1/logs/image_$2.log)
+
+images-$1: build/$1/images/$2.png
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call image_rule,$(level),$(stage)))))
+
+# Equivalence of each synthesized netlist with its RTL
+define equiv_rule
+build/$1/equiv/pass: build/$1/synth/netlist.v | build/$1/equiv/
+	$$(call EQUIV,$1,build/$1/synth,$(FILE_LIST),build/$1/equiv/run)
+	touch $$@
+
+equiv-$1: build/$1/equiv/pass
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level))))
+
+build/%/:
+	mkdir -p $@
+
+# Sign-off, model and bench
+$(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run signoff/$(level).toml))
+
+bench:
+	tb/run_bench.sh
+
+ci:
+	.ci/run

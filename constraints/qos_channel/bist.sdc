@@ -1,0 +1,9 @@
+# Channel partition during memory BIST
+
+# no scan shift
+set_case_analysis 0 [get_ports scan_en]
+# Clock gates follow their enables and the macros run. The BIST sequencer
+# drives the collar select, which is internal.
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/qos_channel/flow.sdc

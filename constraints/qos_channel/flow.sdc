@@ -1,0 +1,30 @@
+# Channel partition at speed, as synthesis and layout time it. scan_en and
+# test_mode stay free here so that shift paths and gated registers get repaired.
+
+create_clock -name clk -period 833 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The payload macros have only a typical view, so their delays take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets
+# Every port has half the period on each side, counted from the mean clock
+# arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 416.5 [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$core -max 416.5 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

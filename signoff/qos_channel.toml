@@ -43,6 +43,15 @@ load_ff = 5
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]
 
+# the top's macros, for the bench that tests the partition in place
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

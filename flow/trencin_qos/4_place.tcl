@@ -12,6 +12,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_placement -timing_driven -density $placement_density
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

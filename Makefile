@@ -14,7 +14,7 @@ SLVT_LIMIT := 35
 FILE_LIST := rtl/files.f
 
 .DEFAULT_GOAL := synth
-.PHONY: synth place equiv images signoff bench ci
+.PHONY: synth place equiv images signoff bench bench-four-state designs ci
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) place-$(level) equiv-$(level) images-$(level) signoff-$(level))
 
 synth: synth-$(LEVEL)
@@ -121,11 +121,46 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level))))
 build/%/:
 	mkdir -p $@
 
+# Scan shift simulation
+# The netlist of a layout stage shifts a pattern through every chain. The
+# top links the partition's netlist, so that all 36 chains run. The case
+# swaps two scan inputs in a copy of the partition's netlist, and passes only
+# if the simulation then fails.
+SCAN_STAGE ?= 4_place
+SCAN_CASE := tests/cases/scan_si_swapped.py
+scan_parts_qos_channel :=
+scan_parts_trencin_qos := build/qos_channel/scan/netlist.v
+scan_run = SIMULATOR="$(SCAN_SIM)" MODELS=build/models/cells.v PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: scan-sim scan-sim-case $(foreach level,$(LEVELS),scan-sim-$(level))
+scan-sim: scan-sim-$(LEVEL)
+
+define scan_rules
+build/$1/scan/netlist.v: build/$1/$(SCAN_STAGE).odb tests/scan/netlist.tcl | build/$1/scan/ build/$1/logs/
+	$$(call logged,BUILD=build/$1 STAGE=$(SCAN_STAGE) NETLIST_OUT=$$@ $$(PNR_RUN) tests/scan/netlist.tcl,build/$1/logs/scan_netlist.log)
+
+scan-sim-$1: build/$1/scan/netlist.v $(scan_parts_$1) build/models/cells.v
+	$(scan_run) tests/scan/run.sh $1 build/$1/scan
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+build/models/cells.v: | build/models/
+	$(call logged,$(call CELL_MODELS,$@),build/models/models.log)
+
+scan-sim-case: build/qos_channel/scan/netlist.v build/models/cells.v
+	$(scan_run) CASE=$(SCAN_CASE) tests/scan/run.sh qos_channel build/qos_channel/scan/case
+
 # Sign-off, model and bench
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run signoff/$(level).toml))
 
 bench:
 	tb/run_bench.sh
+
+bench-four-state:
+	SIM=four-state tb/run_bench.sh
+
+designs: rtl/files.f
+	python3 scripts/gen_designs.py
 
 ci:
 	.ci/run

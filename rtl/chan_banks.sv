@@ -301,7 +301,7 @@ module chan_banks
 
     assign last_write_q[s] = last_write;
 
-    assert property (@(posedge clk) disable iff (!rst_n) owed |-> debt != 3'(REFRESH_DEBT_MAX))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) owed |-> debt != 3'(REFRESH_DEBT_MAX))
       else $error("refresh owed beyond the postponement limit");
   end
 
@@ -509,19 +509,19 @@ module chan_banks
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) activate |->
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) activate |->
     (!bank_open_q[event_index] && bank_ready_q[event_index] == 4'd0
      && activate_wait_q[phase][event_bg] == 2'd0 && event_faw_free
      && recovery_q[phase][event_bank] == 7'd0))
     else $error("ACT breaks a timing rule");
-  assert property (@(posedge clk) disable iff (!rst_n) column_command |->
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) column_command |->
     (bank_open_q[event_index] && bank_ready_q[event_index] == 4'd0
      && (read ? read_wait_q[phase][event_bg] == 5'd0 : write_wait_q[phase][event_bg] == 4'd0)))
     else $error("RD or WR breaks a timing rule");
-  assert property (@(posedge clk) disable iff (!rst_n) precharge |->
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) precharge |->
     (bank_open_q[event_index] && bank_pre_q[event_index] == 5'd0))
     else $error("PRE breaks a timing rule");
-  assert property (@(posedge clk) disable iff (!rst_n) refresh |-> refresh_clear)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) refresh |-> refresh_clear)
     else $error("REFsb to a bank that is open or within tRP");
 
 endmodule

@@ -136,7 +136,7 @@ module chan_issue
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) $countones(act_window) <= 4)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(act_window) <= 4)
       else $error("tFAW broken");
 
     for (genvar k = 0; k < 4; k++) begin : g_rule_index

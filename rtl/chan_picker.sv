@@ -280,7 +280,7 @@ module chan_picker
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) take_slot |-> (rank_q[index] inside {[3'd1:3'd6]}))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_slot |-> (rank_q[index] inside {[3'd1:3'd6]}))
     else $error("picked slot is not eligible");
 
 endmodule

@@ -116,9 +116,9 @@ module chan_record
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(credit_return && !send && credits_q == CREDIT_BITS'(RECORD_CREDITS)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_return && !send && credits_q == CREDIT_BITS'(RECORD_CREDITS)))
     else $error("record credit returned beyond the FIFO depth");
-  assert property (@(posedge clk) disable iff (!rst_n) send |-> (done & chosen) != '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> (done & chosen) != '0)
     else $error("record of a slot that is not done");
 
 endmodule

@@ -23,7 +23,7 @@ module chan_rule_gap #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) second |-> quiet_q == '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) second |-> quiet_q == '0)
     else $error("DRAM timing rule of %0d cycles broken", CYCLES);
 
 endmodule

@@ -397,13 +397,13 @@ module chan_slot
   assign scan_hit = queued && sub_q == scan_sub && count_q == 7'd0 && age_q >= scan_age;
 
   // hazards
-  assert property (@(posedge clk) disable iff (!rst_n) (line_decrement && !fresh) |-> count_q != 7'd0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (line_decrement && !fresh) |-> count_q != 7'd0)
     else $error("order count underflow");
-  assert property (@(posedge clk) disable iff (!rst_n) alloc |-> state_q == FREE)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc |-> state_q == FREE)
     else $error("allocation of a busy slot");
-  assert property (@(posedge clk) disable iff (!rst_n) (column_event && event_self) |-> (queued && hit && count_zero))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (column_event && event_self) |-> (queued && hit && count_zero))
     else $error("column command without row hit or at nonzero order count");
-  assert property (@(posedge clk) disable iff (!rst_n) free_self |-> state_q == RECORDED)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_self |-> state_q == RECORDED)
     else $error("release of a slot that was not recorded");
 
 endmodule

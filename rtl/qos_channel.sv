@@ -732,11 +732,11 @@ module qos_channel
   // scan chains are stitched after synthesis
   assign scan_out = '0;
 
-  assert property (@(posedge clk) disable iff (!rst_q) req_valid_q |-> alloc_free_q)
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b1) req_valid_q |-> alloc_free_q)
     else $error("request without a free slot");
-  assert property (@(posedge clk) disable iff (!rst_q) $onehot0(alloc))
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b1) $onehot0(alloc))
     else $error("allocation is not one-hot");
-  assert property (@(posedge clk) disable iff (!rst_q) $onehot0(slot_match))
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b1) $onehot0(slot_match))
     else $error("two tails on one line");
 
 endmodule

@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup slack
+at 833 ps at the SS corner with the flow's constraints, 5% derate and 25 ps of
+uncertainty. Before the clock tree the clocks are ideal, so hold is not
+judged there. Area is the placed cell area (cells, taps and macros) over the
+core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `place-1 <place-1.rst>`__
+     - ``ec4b9a1``
+     - qos_channel
+     - placement
+     - -109.4
+     - -24,810.6
+     - not judged
+     - not routed
+     - not routed
+     - 62.1%
+   * - `place-1 <place-1.rst>`__
+     - ``ec4b9a1``
+     - trencin_qos
+     - placement
+     - -432.2
+     - -95,192.5
+     - not judged
+     - not routed
+     - not routed
+     - 73%
+   * - `place-2 <place-2.rst>`__
+     - ``bf0017f``
+     - qos_channel
+     - placement
+     - -230.9
+     - -20,726.7
+     - not judged
+     - not routed
+     - not routed
+     - 62%
+   * - `place-2 <place-2.rst>`__
+     - ``bf0017f``
+     - trencin_qos
+     - placement
+     - -13.7
+     - -35.8
+     - not judged
+     - not routed
+     - not routed
+     - 73%
+   * - `place-3 <place-3.rst>`__
+     - ``4a4cd9a``
+     - qos_channel
+     - placement
+     - +12.2
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 11,554 um2, 62%
+   * - `place-3 <place-3.rst>`__
+     - ``4a4cd9a``
+     - trencin_qos
+     - placement
+     - +38.3
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 81,213 um2, 73%

@@ -78,7 +78,9 @@
   "spec": "doc/interface.rst",
   "model": "model/qos_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
   ],
   "platform": "asap7",
   "flow": {

@@ -75,7 +75,7 @@ def main():
         "qos_channel", partition, [core_clock], [],
         {"top": "tb", "files": rest + BENCH_FILES, "inc": [], "data": bench_data,
          "seconds": 10, "instance": "dut.u_chan0", "plusargs": BENCH_RUNS},
-        ["fakeregfile_128x64"], "constraints/qos_channel/flow.sdc")
+        MACROS, "constraints/qos_channel/flow.sdc")
 
     out = ROOT / "designs"
     out.mkdir(exist_ok=True)

@@ -340,8 +340,9 @@ during a core reset, during the statistics clear pass after reset and BIST, and
 from a BIST start to the end of that run.
 
 A slot is allocated when the request reaches its partition and is freed when
-the response that names it has been taken on ``rsp_*``. Its generation bit
-toggles at every allocation of that slot.
+the response that names it has been taken on ``rsp_*``. Its generation bit is
+0 after a core reset and toggles at every allocation of that slot, so the
+first request in a slot after a reset has generation 1.
 
 DRAM timing
 ~~~~~~~~~~~
@@ -432,8 +433,9 @@ DRAM when it is reset with the core).
 Refresh. Each subchannel refreshes banks 0, 1, 2 and 3 in turn, one REFsb every
 1170 cycles on average. A refresh that comes due is owed. The subchannel may
 owe up to four, and each REFsb pays one. While four are owed, the next REFsb
-takes priority over every request command: the subchannel precharges what the
-refresh needs and issues it before any other command that would delay it.
+takes priority over every request command: only that REFsb and the PREs it
+needs are sent on the subchannel until it issues. A REFsb is sent only when one
+is owed.
 Refresh keeps running during BIST.
 
 Scheduling
@@ -480,10 +482,12 @@ overflows. A completed slot waits in the partition until a credit is free, so
 order.
 
 The completion generation is one bit, so it tells a slot's current use only
-from the one before it. The data path is reset with the core and sends no
-completion for a command from before a core reset once that reset has ended,
-and a repeated completion is recognised as long as its slot has not been
-allocated again.
+from the one before it. A completion is therefore dropped only within these
+windows: one for a command from before a core reset must arrive before its
+slot is allocated again (the data path is reset with the core, so it sends none
+after the reset ends), a repeated completion must arrive before its slot is
+allocated twice more, and a completion that names a slot before its RD or WR
+has issued is dropped until that command issues.
 
 Responses and DevLoad
 ---------------------

@@ -102,7 +102,14 @@ Same-line order. At allocation the new slot is compared with every slot whose
 column command is pending, on bank, row and column tag, and its order count is
 set to the number of matches. Each column command decrements the count of
 every matching slot, and a slot issues its column command only at count zero.
-A false match on the short tag only delays a request.
+A false match on the short tag only delays a request. A matching column command
+in the pick register in the same cycle as the allocation is not counted, since
+that slot leaves the count on the same edge. The pick-loop model shows that
+without this bypass the new slot keeps a count of one and never issues.
+
+A same-bank refresh in the pick register turns bank b busy in every bank
+group, although the command names only the bank, so the previous-pick bypass
+covers tRFCsb too.
 
 Pickers. Each subchannel has its own picker in a two-cycle loop of eligibility
 and pick, and the two loops run one cycle apart. The channel therefore

@@ -5,8 +5,9 @@ The plan was reviewed from the requirements and the plan alone before any
 design work, and again later from the same documents. Each row below is a
 fault that was shown with a failing case. The plan and the interface
 specification carry the fix, and the last column names the test or run that
-must show it. The column "Status" says what has run so far; "open" means the
-test or run has not passed yet.
+must show it. The column "Status" says what has run so far, from the bench at
+commit ``12bd513`` and the models of ``make model``; "open" means the test or
+run has not passed yet.
 
 First review
 ------------
@@ -30,7 +31,7 @@ First review
        cycle apart.
      - Bench run ``rowmiss`` prints the request rate; the pick-loop model runs
        both pickers.
-     - open
+     - bench ``rowmiss`` passes (1000 requests per 1,000 cycles), pick-loop model passes
    * - R2
      - A read and a later write to one line, both row hits, with the read held
        by write-to-read turnaround: the write issues first and the read
@@ -40,7 +41,7 @@ First review
        allocation. A column command issues only at count zero.
      - Bench run ``order`` (RAW, WAR, WAW under turnaround and across class
        queues); order property of the pick-loop model.
-     - open
+     - bench ``order`` passes, pick-loop model passes
    * - R3
      - One LD streaming one class updates one statistics word every cycle, so
        the second update reads before the first writes and bytes are lost. A
@@ -51,7 +52,7 @@ First review
        read, high half captured on the low-half read.
      - Bench runs ``stats`` and ``workload`` (same-index stream, polling,
        totals against the scoreboard, capture rule).
-     - open
+     - bench ``stats`` and ``workload`` pass
    * - R4
      - Nothing issued refresh, so the DRAM leaves its specification after
        about five refresh intervals.
@@ -60,7 +61,7 @@ First review
        pick when four are owed.
      - The bench's DRAM checker holds tRFCsb, the refresh rate and the debt
        limit in every run.
-     - open
+     - DRAM checker passes in all twelve runs
    * - R5
      - LD 0 capped at 0.1 column commands per cycle fills channel 0's slots
        and then holds the shared port at about 0.2 requests per cycle.
@@ -68,7 +69,7 @@ First review
      - A cap lowers a queue's priority instead of its eligibility. The load
        monitor reports DevLoad 3 for a capped LD.
      - Bench run ``capped``.
-     - open
+     - bench ``capped`` passes
    * - R6
      - Eligibility registered from state before the previous pick lets a
        second RD two cycles later break tCCD_S, or two ACTs break tRRD.
@@ -77,7 +78,7 @@ First review
        windows started), and the slot just picked is never eligible.
      - Pick-loop model with only the stated bypasses; bench run ``rowhits``
        under the DRAM checker.
-     - open
+     - bench ``rowhits`` passes, pick-loop model passes
    * - R7
      - A one-cycle ``clk`` pulse launched between ``ctrl_clk`` edges is lost,
        and a ``ctrl_clk`` strobe seen at two ``clk`` edges acts twice.
@@ -85,7 +86,7 @@ First review
      - Core events held as levels until taken. Slave strobes used once, in
        the cycle that a phase bit marks.
      - Bench run ``control`` (accesses started in both ``clk`` phases).
-     - open
+     - bench ``control`` passes
    * - R8
      - The outside divider makes ``ctrl_clk`` trail ``clk`` by tens of
        picoseconds, which a generated clock without source latency hides.
@@ -116,7 +117,7 @@ First review
      - serious
      - Superseded by the urgent-slot rule of second-review case 1.
      - Bench run ``capped`` (aged-slot phase).
-     - open
+     - bench ``capped`` passes
    * - R12
      - Completions for commands issued before a core reset mark new slots
        done and return credits never taken.
@@ -126,7 +127,7 @@ First review
        dropped with a sticky error bit. Credit counters saturate.
      - Bench run ``resets`` (core reset in mid-traffic with stale
        completions); protocol model.
-     - open
+     - bench ``resets`` passes, protocol model passes
    * - R13
      - A control reset cleared the configuration while traffic ran, and a
        core reset cleared only the partitions' copies.
@@ -134,7 +135,7 @@ First review
      - Configuration and counters live in the core domain under ``rst_n``.
        ``ctrl_rst_n`` resets only the slave's handshake state.
      - Bench run ``resets`` (each reset alone, then readback and traffic).
-     - open
+     - bench ``resets`` passes
    * - R14
      - Requests accepted just before a BIST start escaped the idle check, and
        the statistics macros held test patterns after BIST.
@@ -143,7 +144,7 @@ First review
        FIFOs. A clear pass follows every core reset and every BIST end.
      - Bench run ``bist`` (under traffic, aborted, then traffic and counter
        reads).
-     - open
+     - bench ``bist`` passes
    * - R15
      - ``ctrl_clk`` declared as ``clk`` divided by two shifts at 10 ns while
        ``clk`` shifts at 5 ns, and a chain holding both loses bits.
@@ -157,7 +158,7 @@ First review
      - minor
      - ``NUM_SLOTS`` is 128, or 48 to 64.
      - Synthesis and bench at the chosen value.
-     - open
+     - synthesis and bench at 128 slots
    * - R17
      - 330 ps of input delay and a 416 ps output budget leave 62 ps for
        ``req_ready``, too little to look at the request's channel.
@@ -165,7 +166,7 @@ First review
      - Registered ``req_ready`` that falls when any channel's credits are no
        more than the requests in edges 1 to 3 plus one.
      - Bench run ``misses`` (a channel filled at full rate).
-     - open
+     - bench ``misses`` passes
    * - R18
      - With ``test_mode`` held in the flow, the kit's clock gate passes no
        edge in the timer, so gated registers' shift paths are never repaired.
@@ -208,7 +209,7 @@ Second review
        collapsed a saturated channel to under 100 requests per 1,000 cycles
        in the partition's unit bench.
      - Bench run ``capped`` (aged-slot phase); assertion of the bound.
-     - open
+     - bench ``capped`` passes
    * - S2
      - BIST stopped the pickers and with them refresh, so a subchannel that
        had postponed refresh to the limit missed at least two more during
@@ -217,7 +218,7 @@ Second review
      - During BIST only request commands stop. Refresh timers, the
        precharges refresh needs and the refresh commands keep running.
      - Bench run ``bist`` with the DRAM checker's refresh rules.
-     - open
+     - bench ``bist`` passes
    * - S3
      - A request that matches no decoder range had no route to a response, so
        the host's tag never completed, or it accessed another LD's memory.
@@ -225,7 +226,7 @@ Second review
      - A miss takes a slot in channel ``HPA[7:6]``, issues no DRAM command
        and returns one error response through the normal path.
      - Bench run ``misses``.
-     - open
+     - bench ``misses`` passes
    * - S4
      - With ``rsp_ready`` low, a slot freed at record time is reused twice
        while its first read's record still waits in the FIFO, so the data
@@ -236,7 +237,7 @@ Second review
        merger sends a free message back to the partition.
      - Bench run ``misses`` (slot reuse with ``rsp_ready`` held low);
        protocol model (no two outstanding reads share a name).
-     - open
+     - bench ``misses`` passes, protocol model passes
    * - S5
      - A control reset between the core's read response and the slave taking
        it left the response pending, so the next read returned the old data.
@@ -245,7 +246,7 @@ Second review
        in flight and clears its response. Minimum length 8 ``ctrl_clk``
        cycles.
      - Bench run ``control`` (control reset mid-access, then a read).
-     - open
+     - bench ``control`` passes
    * - S6
      - In scan capture both clocks run in phase, so ``ctrl_clk`` registers
        clock about 60 ps earlier than in ``func``, and short crossing paths
@@ -290,7 +291,7 @@ were reviewed again from the requirements and those two documents.
      - A completed slot waits in place for a credit, and records leave in any
        order. The specification no longer promises completion order.
      - Bench run ``misses`` (``rsp_ready`` held low under completions).
-     - open
+     - bench ``misses`` passes
    * - C2
      - A slot that has already issued, or a decoder miss, could become urgent
        and block its subchannel until its response is taken.
@@ -298,7 +299,7 @@ were reviewed again from the requirements and those two documents.
      - Only a slot whose column command is pending can be aged. A miss
        belongs to no subchannel.
      - Bench run ``capped`` with ``rsp_ready`` held low in the aged phase.
-     - open
+     - bench ``capped`` passes
    * - C3
      - Stopping request commands at the BIST start write deadlocks the drain,
        and letting them run makes the 2,750-cycle bound unreachable under
@@ -307,14 +308,14 @@ were reviewed again from the requirements and those two documents.
      - Commands run until the March begins. The bound holds with nothing to
        drain, and ``BIST_CYCLES`` counts the drain and saturates.
      - Bench run ``bist`` (started idle and under traffic).
-     - open
+     - bench ``bist`` passes
    * - C4
      - A slot allocated in the same cycle as a matching column command counts
        that command and never reaches order count zero.
      - serious
      - Allocation leaves out a matching column command of the same cycle.
      - Bench run ``order``; pick-loop model.
-     - open
+     - bench ``order`` passes, pick-loop model variant without the bypass fails
    * - C5
      - A one-bit generation cannot reject a completion from before a reset
        that names a slot in its same generation after the reset.
@@ -323,28 +324,28 @@ were reviewed again from the requirements and those two documents.
        sends no old completion after the reset ends, and how far repeats are
        recognised.
      - Bench run ``resets`` (stale completions during the reset).
-     - open
+     - bench ``resets`` passes, protocol model passes
    * - C6
      - The 13-cycle bound fails when the bank is still in tRFCsb or write
        recovery from earlier traffic.
      - minor
      - The bound is stated for a bank and subchannel idle for 200 cycles.
      - Bench run ``latency``.
-     - open
+     - bench ``latency`` passes (12 cycles)
    * - C7
      - Write row hits cannot reach one column command every two cycles
        because tCCD_L_WR is 24 cycles.
      - minor
      - The throughput figure is stated for read row hits.
      - Bench run ``rowhits``.
-     - open
+     - bench ``rowhits`` passes (500)
    * - C8
      - The default ``LIMIT`` of 255 capped a lone LD at line rate, since 1,024
        responses exceed 4 x 255.
      - minor
      - Cap when the count exceeds ``4 * (LIMIT + 1)``.
      - Bench run ``workload`` (DevLoad under full rate).
-     - open
+     - bench ``workload`` passes
    * - C9
      - ``req_ready`` stayed high for several cycles after ``rst_n`` fell, and
        requests taken then were lost silently.
@@ -352,7 +353,7 @@ were reviewed again from the requirements and those two documents.
      - ``req_ready`` is cleared from the reset pin register, and the two edges
        in which a request can still be taken are stated.
      - Bench run ``resets``.
-     - open
+     - bench ``resets`` passes
    * - C10
      - The constraints assumed ``ctrl_clk`` at least 20 ps late, which the
        specification did not promise, so same-edge hold could be 20 ps

@@ -69,3 +69,11 @@ cp -r $2/stages $4/in/stages
 mv $4.yaml $4/job.yaml
 cd $$(realpath $4) && eqcheck --config job.yaml
 endef
+
+# Scan shift simulation
+# Cell models without delays from the slow-corner Liberty, written to $1.
+# Liberty gives the clock gate no function, so its model is in sim/cells.
+CELL_MODELS = gatesyn models $(addprefix --lib ,$(CELL_LIBS)) -o $1
+
+# Four-state simulation of the scan harness; the file list and top follow.
+SCAN_SIM := poppy sim --seed 1 --timescale 1ns/1ps

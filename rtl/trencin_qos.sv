@@ -82,6 +82,13 @@ module trencin_qos
   // register.
   assign scan_out[3:0] = '0;
 
+  // Partition chains leave through an AND with scan_en, so that the ports
+  // hold 0 outside shift and no mode times the far partitions' last flops
+  // against the west edge at speed.
+  logic [3:0][7:0] chan_scan_out;
+
+  assign scan_out[35:4] = chan_scan_out & {32{scan_en}};
+
   // configuration
   logic [2*NUM_LDS-1:0][11:0]              range_base;
   logic [2*NUM_LDS-1:0][11:0]              range_limit;
@@ -536,7 +543,7 @@ module trencin_qos
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[11:4]),
-    .scan_out(scan_out[11:4])
+    .scan_out(chan_scan_out[0])
   );
 
   qos_channel u_chan1 (
@@ -567,7 +574,7 @@ module trencin_qos
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[19:12]),
-    .scan_out(scan_out[19:12])
+    .scan_out(chan_scan_out[1])
   );
 
   qos_channel u_chan2 (
@@ -598,7 +605,7 @@ module trencin_qos
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[27:20]),
-    .scan_out(scan_out[27:20])
+    .scan_out(chan_scan_out[2])
   );
 
   qos_channel u_chan3 (
@@ -629,7 +636,7 @@ module trencin_qos
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[35:28]),
-    .scan_out(scan_out[35:28])
+    .scan_out(chan_scan_out[3])
   );
 
   // completion FIFOs

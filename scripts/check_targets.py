@@ -493,29 +493,38 @@ class Checker:
             steps = 0
             while net is not None and steps < len(components) + 10:
                 steps += 1
-                connections = nets.get(net, [])
-                if ("PIN", f"scan_out[{chain}]") in connections:
-                    ended = True
-                    break
+                # the next stage may sit behind buffers, inverters, a lockup latch or the output gate
+                frontier = [net]
+                visited = set()
                 following = None
-                for instance, pin in connections:
-                    if instance == "PIN" or instance not in components:
+                while frontier and following is None and not ended:
+                    current = frontier.pop(0)
+                    if current in visited:
                         continue
-                    master = components[instance]["master"]
-                    if pin == "SI" and master.startswith("SDF"):
-                        if instance in seen:
-                            problems.append(f"chain {chain} passes {instance} twice")
-                            net = None
-                            break
-                        seen.add(instance)
-                        count += 1
-                        following = pin_net.get((instance, "QN"))
+                    visited.add(current)
+                    connections = nets.get(current, [])
+                    if ("PIN", f"scan_out[{chain}]") in connections:
+                        ended = True
                         break
-                    if re.match(r"(BUF|HB|INV|DLL|DHL)", master) and self.masters[master]["pins"].get(pin) == "INPUT" and pin in ("A", "D"):
-                        outputs = [name for name, direction in self.masters[master]["pins"].items() if direction == "OUTPUT"]
-                        if len(outputs) == 1:
-                            following = pin_net.get((instance, outputs[0]))
-                if following is None:
+                    for instance, pin in connections:
+                        if instance == "PIN" or instance not in components:
+                            continue
+                        master = components[instance]["master"]
+                        if pin == "SI" and master.startswith("SDF"):
+                            if instance in seen:
+                                problems.append(f"chain {chain} passes {instance} twice")
+                                frontier = []
+                                break
+                            seen.add(instance)
+                            count += 1
+                            following = pin_net.get((instance, "QN"))
+                            break
+                        through = pin in ("A", "D") or (master.startswith("AND2") and pin == "B")
+                        if re.match(r"(BUF|HB|INV|DLL|DHL|AND2)", master) and self.masters[master]["pins"].get(pin) == "INPUT" and through:
+                            outputs = [name for name, direction in self.masters[master]["pins"].items() if direction == "OUTPUT"]
+                            if len(outputs) == 1 and (instance, outputs[0]) in pin_net:
+                                frontier.append(pin_net[(instance, outputs[0])])
+                if ended or following is None:
                     break
                 net = following
             if not ended:

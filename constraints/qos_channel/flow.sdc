@@ -28,3 +28,14 @@ set_input_delay {*}$core -max 416.5 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 416.5 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# Test pins, layout only
+# scan_en and test_mode change only while the scan clock runs at 5 ns, and
+# every sign-off mode holds them by case analysis. The scan outputs pass an
+# AND with scan_en, so the path from scan_en through that gate to scan_out
+# would otherwise be timed at 833 ps from pin to pin. Hold repair and the
+# shift paths through the scan muxes are kept, since this cuts only the setup
+# of paths that start at these two ports.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}

@@ -72,13 +72,16 @@ set_output_delay {*}$core -min 0 [get_ports {req_ready scan_out*}]
 set_input_delay {*}$control -max 833 [get_ports ctrl_rst_n]
 set_input_delay {*}$control -min 0 [get_ports ctrl_rst_n]
 
-# Static test pins, layout only
+# Test pins, layout only
 # scan_en and test_mode change only while the scan clock runs at 5 ns, and
 # every sign-off mode holds them by case analysis, so no mode times a path
 # from these ports. Timed at 833 ps across the die they only made the flow
-# buffer the strip for paths that never switch at speed. Their hold repair
-# and the shift paths through the scan muxes are kept, since this cuts only
-# paths that start at the two ports. The bench holds both at 0 throughout.
+# buffer the strip for paths that never switch at speed. The scan inputs and
+# outputs carry data only in shift, where sign-off times them at 5 ns, and the
+# outputs pass an AND with scan_en. Hold repair and the shift paths through
+# the scan muxes are kept, since this cuts only the setup of paths that start
+# or end at these ports. The bench holds scan_en and test_mode at 0.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  set_false_path -setup -from [get_ports {scan_en test_mode scan_in*}]
+  set_false_path -setup -to [get_ports scan_out*]
 }

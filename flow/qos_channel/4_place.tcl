@@ -2,6 +2,7 @@
 
 source flow/common/libraries.tcl
 source flow/common/stages.tcl
+source flow/common/scan.tcl
 source flow/qos_channel/settings.tcl
 set_thread_count $::env(THREADS)
 
@@ -10,11 +11,22 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 global_placement -timing_driven -density $placement_density
+
+# Scan chains
+# Stitched by location once the cells have found their places, so that the
+# repairs below see the chains' wires.
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+set lockups [stitch_scan_chains $scan_chains $scan_chain_limit {{clk rise}} "" $::env(BUILD)/scan_chains.txt]
+global_connect
+puts "Stitched $scan_chains chains with $lockups lockup latches"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+report_scan_enable $scan_enable
 
 estimate_parasitics -placement
 report_design_area

@@ -326,3 +326,31 @@ Sizing parameter
 ``NUM_SLOTS`` in ``qos_pkg`` is the number of slots per channel. It takes 128, or
 48 to 64 with 64x64 payload macros, because two 64-word macros hold at most 64
 slots. Peak throughput does not depend on it.
+
+At the first synthesis of the full design (run place-2 in the run records)
+the partition came to 75,615 cells with 128 slots. The allowed values below
+128 are 48 to 64, which would halve the slot array of about 60,000 cells and
+leave the partition far under 70,000, so 128 is the allowed value nearest the
+estimate and ``NUM_SLOTS`` stays at 128.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Flop ceiling
+     - LVT / RVT / SLVT after synthesis
+   * - ``qos_channel``
+     - 75,735
+     - 10,601
+     - 10,800
+     - 38.3 / 56.1 / 5.6%
+   * - ``trencin_qos``
+     - 17,391
+     - 4,536
+     - 5,400
+     - 36.7 / 61.0 / 2.3%
+
+These counts are from synthesis at commit ``f8d44e0``. The top's count leaves
+out the four partitions, which it keeps as a black box.

@@ -329,9 +329,10 @@ slots. Peak throughput does not depend on it.
 
 At the first synthesis of the full design (run place-2 in the run records)
 the partition came to 75,615 cells with 128 slots. The allowed values below
-128 are 48 to 64, which would halve the slot array of about 60,000 cells and
-leave the partition far under 70,000, so 128 is the allowed value nearest the
-estimate and ``NUM_SLOTS`` stays at 128.
+128 are 48 to 64, which would halve or more the slot array, the largest part
+of the partition, and leave it far under 70,000 (this was reasoned from the
+structure, not synthesized). So 128 is the allowed value nearest the estimate,
+and ``NUM_SLOTS`` stays at 128.
 
 .. list-table::
    :header-rows: 1

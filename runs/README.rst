@@ -80,3 +80,23 @@ core.
      - not routed
      - not routed
      - 81,213 um2, 73%
+   * - `place-4 <place-4.rst>`__
+     - ``f8d44e0``
+     - qos_channel
+     - placement, chains stitched
+     - +38.0
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 11,582 um2, 62%
+   * - `place-4 <place-4.rst>`__
+     - ``f8d44e0``
+     - trencin_qos
+     - placement, chains stitched
+     - +29.3
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 81,223 um2, 73%

@@ -37,7 +37,3 @@ Not judged in this run: hold, clock skew and insertion delay (ideal clocks),
 routing, and the scan chains, which are swapped to scan flops but not
 stitched. The slack rests on placement estimates of wire load and on the
 typical-only macro views with a 10% derate, so it is an estimate.
-
-.. image:: images/qos_channel_place.png
-
-.. image:: images/trencin_qos_place.png

@@ -48,3 +48,7 @@ The scan shift simulation passed on all 36 chains (46,940 flops, 2,780
 cycles, 13 s) and failed, as it should, on a copy of the partition's
 netlist with two scan inputs swapped (chains 6 and 7 wrong). Hold, clocks
 and routing are still not judged.
+
+.. image:: images/qos_channel_place.png
+
+.. image:: images/trencin_qos_place.png

@@ -150,6 +150,69 @@ build/models/cells.v: | build/models/
 scan-sim-case: build/qos_channel/scan/netlist.v build/models/cells.v
 	$(scan_run) CASE=$(SCAN_CASE) tests/scan/run.sh qos_channel build/qos_channel/scan/case
 
+# Placed netlists
+# The last layout stage of each level, written as tests/scan writes it, for
+# the placed equivalence proof and the BIST simulation.
+PLACED_STAGE := 4_place
+
+define placed_rules
+build/$1/placed/netlist.v: build/$1/$(PLACED_STAGE).odb tests/scan/netlist.tcl | build/$1/placed/ build/$1/logs/
+	$$(call logged,BUILD=build/$1 STAGE=$(PLACED_STAGE) NETLIST_OUT=$$@ $$(PNR_RUN) tests/scan/netlist.tcl,build/$1/logs/placed_netlist.log)
+endef
+$(foreach level,$(LEVELS),$(eval $(call placed_rules,$(level))))
+
+# Equivalence of each placed netlist with its RTL
+# Scan is held off. The case turns an inverter at a port of a copy of the
+# partition's netlist into a buffer, and passes only if the proof then
+# finds the difference (exit code 1).
+EQUIV_CASE := tests/cases/place_gate_changed.py
+.PHONY: equiv-place-case $(foreach level,$(LEVELS),equiv-place-$(level))
+
+define equiv_place_rules
+build/$1/equiv-place/pass: build/$1/placed/netlist.v build/$1/synth/netlist.v | build/$1/equiv-place/
+	rm -f $$@
+	$$(call EQUIV_PLACE,$1,build/$1/placed/netlist.v,$(FILE_LIST),build/$1/equiv-place/run,build/$1/synth)
+	touch $$@
+
+equiv-place-$1: build/$1/equiv-place/pass
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_place_rules,$(level))))
+
+equiv-place-case: build/qos_channel/placed/netlist.v build/qos_channel/synth/netlist.v | build/qos_channel/equiv-place/
+	python3 $(EQUIV_CASE) build/qos_channel/placed/netlist.v build/qos_channel/equiv-place/changed.v
+	$(call EQUIV_PLACE,qos_channel,build/qos_channel/equiv-place/changed.v,$(FILE_LIST),build/qos_channel/equiv-place/case,build/qos_channel/synth,1)
+
+# Reset simulation
+# The top-level RTL from an unknown state, with every control output checked
+# after a reset of minimum length. The case leaves axil_bvalid out of the
+# reset in a copy of the RTL, and passes only if the simulation then fails.
+RESET_CASE := tests/cases/reset_bvalid_lost.py
+.PHONY: reset-sim reset-sim-case
+
+reset-sim: | build/trencin_qos/
+	SIMULATOR="$(RESET_SIM)" tests/reset/run.sh build/trencin_qos/reset-sim
+
+reset-sim-case: | build/trencin_qos/
+	SIMULATOR="$(RESET_SIM)" CASE=$(RESET_CASE) tests/reset/run.sh build/trencin_qos/reset-sim/case
+
+# BIST on the placed netlists
+# The top links the partition's netlist. One run has every macro sound and
+# one has the fault that the interface specification names, which must fail
+# exactly its macro. The case breaks the partition's mbist_out in a copy of its
+# netlist, and passes only if the run then fails.
+BIST_FAULT := u_chan2.u_payload_b
+bist_parts := build/trencin_qos/placed/netlist.v build/qos_channel/placed/netlist.v
+bist_run = SIMULATOR="$(BIST_SIM)" MODELS=build/models/cells.v PLATFORM_DIR=$(PLATFORM_DIR) tests/bist/run.sh
+.PHONY: bist-gate bist-gate-case
+
+bist-gate: $(bist_parts) build/models/cells.v
+	$(bist_run) $(bist_parts) build/trencin_qos/bist-gate
+	$(bist_run) $(bist_parts) build/trencin_qos/bist-gate/fault $(BIST_FAULT)
+
+bist-gate-case: $(bist_parts) build/models/cells.v | build/trencin_qos/bist-gate/
+	python3 $(EQUIV_CASE) build/qos_channel/placed/netlist.v build/trencin_qos/bist-gate/partition_changed.v mbist_out
+	EXPECT=fail $(bist_run) build/trencin_qos/placed/netlist.v build/trencin_qos/bist-gate/partition_changed.v build/trencin_qos/bist-gate/case
+
 # Sign-off, model and bench
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run signoff/$(level).toml))
 

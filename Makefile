@@ -9,16 +9,19 @@ include tools/tools.mk
 LEVELS := qos_channel trencin_qos
 LEVEL ?= qos_channel
 STAGES := 1_floorplan 2_pdn 3_scan 4_place
+ROUTE_STAGES := 5_cts 6_route 7_eco 8_final
 PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
 SLVT_LIMIT := 35
 FILE_LIST := rtl/files.f
 
 .DEFAULT_GOAL := synth
-.PHONY: synth place equiv images signoff bench bench-four-state designs ci
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) place-$(level) equiv-$(level) images-$(level) signoff-$(level))
+.PHONY: synth place route final equiv images signoff bench bench-four-state designs ci
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) place-$(level) route-$(level) final-$(level) equiv-$(level) images-$(level) signoff-$(level))
 
 synth: synth-$(LEVEL)
 place: place-$(LEVEL)
+route: route-$(LEVEL)
+final: final-$(LEVEL)
 equiv: equiv-$(LEVEL)
 images: images-$(LEVEL)
 signoff: signoff-$(LEVEL)
@@ -77,7 +80,8 @@ ABSTRACT := build/qos_channel/abstract/qos_channel.lef \
 first_inputs_qos_channel := build/qos_channel/synth/netlist.v
 first_inputs_trencin_qos := build/trencin_qos/synth/netlist.v $(ABSTRACT)
 
-stage_pairs := $(join $(addsuffix :,$(wordlist 2,$(words $(STAGES)),x $(STAGES))),$(wordlist 2,$(words $(STAGES)),$(STAGES)))
+LAYOUT_STAGES := $(STAGES) $(ROUTE_STAGES)
+stage_pairs := $(join $(addsuffix :,$(wordlist 2,$(words $(LAYOUT_STAGES)),x $(LAYOUT_STAGES))),$(wordlist 2,$(words $(LAYOUT_STAGES)),$(LAYOUT_STAGES)))
 $(foreach level,$(LEVELS),\
   $(eval $(call stage_rule,$(level),$(firstword $(STAGES)),$(first_inputs_$(level))))\
   $(foreach pair,$(stage_pairs),\
@@ -85,12 +89,57 @@ $(foreach level,$(LEVELS),\
 
 $(foreach level,$(LEVELS),$(eval place-$(level): build/$(level)/$(lastword $(STAGES)).odb))
 
-# Abstract and timing views of the placed partition, one session a corner
-abstract_stamp := $(call stamp,build/qos_channel/stamps/5_abstract,flow/qos_channel/5_abstract.tcl $(call flow_common,qos_channel) constraints/qos_channel/flow.sdc /opt/signoff/sdc.tcl,$(LAYPNR_VERSION) $(call pnr_env,qos_channel) $(PNR_RUN))
+# Abstract and timing views of the partition, one session a corner
+# They come from the latest routed and repaired stage that has been built,
+# else from placement, so that the top can start before the partition is
+# routed. Fill changes neither, so the ECO stage is the last they need.
+ABSTRACT_STAGE := $(lastword 4_place $(foreach stage,6_route 7_eco,$(if $(wildcard build/qos_channel/$(stage).odb),$(stage))))
+abstract_stamp := $(call stamp,build/qos_channel/stamps/5_abstract,flow/qos_channel/5_abstract.tcl $(call flow_common,qos_channel) constraints/qos_channel/flow.sdc /opt/signoff/sdc.tcl,$(LAYPNR_VERSION) $(call pnr_env,qos_channel) $(PNR_RUN) $(ABSTRACT_STAGE))
 
-$(ABSTRACT) &: build/qos_channel/4_place.odb $(abstract_stamp)
+$(ABSTRACT) &: build/qos_channel/$(ABSTRACT_STAGE).odb $(abstract_stamp)
 	mkdir -p build/qos_channel/logs
-	$(call logged,$(call pnr_env,qos_channel) $(PNR_RUN) flow/qos_channel/5_abstract.tcl,build/qos_channel/logs/5_abstract.log)
+	$(call logged,$(call pnr_env,qos_channel) STAGE=$(ABSTRACT_STAGE) $(PNR_RUN) flow/qos_channel/5_abstract.tcl,build/qos_channel/logs/5_abstract.log)
+
+# Routing and the final layout
+# The top is routed against the routed partition's abstract, and its GDS
+# takes in the partition's, so each top target first brings the partition
+# to the same stage in a make of its own.
+route-qos_channel: build/qos_channel/7_eco.odb
+final-qos_channel: build/qos_channel/final.def build/qos_channel/final.gds
+
+route-trencin_qos:
+	$(MAKE) route-qos_channel
+	$(MAKE) build/trencin_qos/7_eco.odb
+
+final-trencin_qos:
+	$(MAKE) final-qos_channel
+	$(MAKE) build/trencin_qos/final.def build/trencin_qos/final.gds
+
+# Sign-off reads the final DEF, written before extraction
+$(foreach level,$(LEVELS),$(eval build/$(level)/final.def: build/$(level)/8_final.def ; cp $$< $$@))
+
+# GDS merge
+# KLayout streams the DEF with the platform's layer map and fills each cell
+# from the kit's GDS, or the partition's own. The payload and FIFO macros
+# have no layout and stay empty.
+LEF_DIR := $(PLATFORM_DIR)/lef
+CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+gds_lefs_qos_channel := $(CELL_LEFS) $(LEF_DIR)/fakeregfile_128x64.lef
+gds_lefs_trencin_qos := $(CELL_LEFS) $(LEF_DIR)/fakeregfile_32x46.lef $(LEF_DIR)/fakeregfile_64x64.lef \
+  build/qos_channel/abstract/qos_channel.lef
+gds_files_qos_channel := $(CELL_GDS)
+gds_files_trencin_qos := build/qos_channel/final.gds $(CELL_GDS)
+GDS_ALLOW_EMPTY := fakeregfile_.*
+
+define gds_rule
+build/$1/final.gds: build/$1/8_final.def scripts/merge_gds.py $(filter build/%,$(gds_lefs_$1) $(gds_files_$1))
+	$$(call logged,klayout -zz -rd def_file=$$< -rd gds_out=$$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(gds_lefs_$1)" -rd gds_files="$(gds_files_$1)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -r scripts/merge_gds.py,build/$1/logs/gds.log)
+	tail -n 1 build/$1/logs/gds.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
 
 # Pictures
 # openroad draws each stage's DEF without a display. Cells under a pixel

@@ -119,3 +119,30 @@ proc strap_ends {strap low high} {
   }
   return $intervals
 }
+
+# Lowest y at or below the given one that puts the macro's pins on their
+# layer's tracks. place_macro -exact keeps the position as given, and the
+# router reaches no pin that lies between tracks.
+proc track_aligned_y {inst y} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      break
+    }
+  }
+  set pin [lindex [$mterm getMPins] 0]
+  set shape [lindex [$pin getGeometry] 0]
+  set layer [$shape getTechLayer]
+  if {[$layer getDirection] != "HORIZONTAL"} {
+    error "[$inst getName] has its pins on [$layer getName], which runs upright"
+  }
+  set grid [$block findTrackGrid $layer]
+  set tracks [lsort -integer -unique [$grid getGridY]]
+  set offset [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $offset}]
+  set center [expr {([$shape yMin] + [$shape yMax]) / 2}]
+  set origin [expr {round($y * $units)}]
+  set steps [expr {int(floor(double($origin + $center - $offset) / $pitch))}]
+  return [expr {double($offset + $steps * $pitch - $center) / $units}]
+}

@@ -76,10 +76,11 @@ foreach {pattern side} [list $west_macro west $east_macro east] {
   set inst [find_macro $pattern]
   set width [expr {[[$inst getMaster] getWidth] / double($units)}]
   set height [expr {[[$inst getMaster] getHeight] / double($units)}]
+  set y [track_aligned_y $inst [expr {$core_top - $height}]]
   if {$side == "west"} {
-    place_macro -macro_name [$inst getName] -location [list $core_left [expr {$core_top - $height}]] -orientation MY -exact
+    place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY -exact
   } else {
-    place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $width}] [expr {$core_top - $height}]] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $width}] $y] -orientation R0 -exact
   }
   $inst setPlacementStatus FIRM
   set macro_width $width

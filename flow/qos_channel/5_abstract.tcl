@@ -6,12 +6,14 @@ set_thread_count $::env(THREADS)
 
 set abstract_dir $::env(BUILD)/abstract
 file mkdir $abstract_dir
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_place"}]
+set spef $::env(BUILD)/$stage.spef
 
 # Each corner's view is written in a session of its own: with several
 # corners loaded, every view takes the slow corner's clock to output and
 # hides hold misses at the top.
 if {![info exists ::env(CORNER)]} {
-  read_db $::env(BUILD)/4_place.odb
+  read_db $::env(BUILD)/$stage.odb
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$design.lef
 
   foreach corner {SS FF TT} {
@@ -24,7 +26,7 @@ if {![info exists ::env(CORNER)]} {
 
 set corner $::env(CORNER)
 read_corner_libraries $corner $macros
-read_db $::env(BUILD)/4_place.odb
+read_db $::env(BUILD)/$stage.odb
 
 # The driving cell of the clock port would go into every arc of the model,
 # so the views are timed from a copy of the SDC without driving cells.
@@ -45,10 +47,19 @@ foreach line $lines {
   }
 }
 close $copy
-read_sdc $abstract_dir/views.sdc
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed stage has its tree and its extracted wires, which are read first,
+# since the port budgets then count from the tree's mean arrival.
+if {[file exists $spef]} {
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $abstract_dir/views.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $abstract_dir/views.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set view $abstract_dir/${design}_[string tolower $corner].lib
 write_timing_model -library_name ${design}_[string tolower $corner] $view
-puts "Wrote the $corner view $view"
+puts "Wrote the $corner view $view from $stage"

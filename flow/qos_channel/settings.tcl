@@ -52,3 +52,20 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF*
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 set placement_density 0.70
+
+# Clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_max_sink_slew 60
+set macro_clock_pins {rclk wclk}
+set hold_margin 10
+
+# Routing
+set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+set route_bottom_layer M2
+set route_top_layer M6
+
+# Finishing
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -107,6 +107,7 @@ proc place_strip_macro {inst x orientation} {
       set y [expr {$strip_bottom + $pin_clearance}]
     }
   }
+  set y [track_aligned_y $inst $y]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

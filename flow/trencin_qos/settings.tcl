@@ -69,3 +69,23 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF*
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set placement_density 0.60
+
+# Clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_max_sink_slew 60
+set macro_clock_pins {rclk wclk}
+set ctrl_clock_delay_cell BUFx4_ASAP7_75t_L
+set ctrl_clock_tolerance 5
+set ctrl_clock_delay_limit 40
+set hold_margin 5
+
+# Routing
+set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_bottom_layer M2
+set route_top_layer M7
+
+# Finishing
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

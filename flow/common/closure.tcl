@@ -1,0 +1,213 @@
+# Corners, clock pins and routing after the clock tree
+
+# Setup is judged at SS and hold at both SS and FF, so the stages from the
+# clock tree on load both corners. read_corner_libraries knows one corner at a
+# time, so we point its read_liberty at each corner in turn.
+proc read_both_corners {macros} {
+  define_corners SS FF
+  rename ::read_liberty ::read_liberty_base
+  foreach corner {SS FF} {
+    proc ::read_liberty {file} "::read_liberty_base -corner $corner \$file"
+    read_corner_libraries $corner $macros
+    rename ::read_liberty {}
+  }
+  rename ::read_liberty_base ::read_liberty
+}
+
+# The flow SDC counts port budgets from the mean arrival at the registers
+# once the tree is built, so it is read after the flag is set, and after
+# the wires, which move that mean. A routed stage brings its SPEF.
+proc load_built_stage {name macros} {
+  read_both_corners $macros
+  read_db $::env(BUILD)/$name.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set spef $::env(BUILD)/$name.spef
+  if {[file exists $spef]} {
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Macro clock pins
+# The tree builder would put the macros' clock pins on a tree of their own,
+# clocked well apart from the registers around them. We take them off the
+# clock net while the tree is built. Afterwards each macro gets a buffer of
+# its own beside the nearest leaf buffer of the register tree, on the same
+# input net, so that it is clocked with those registers. Hung on the leaf
+# net itself, the macro's pin and wire slowed the edges at the registers.
+proc detach_macro_clock_pins {masters pins} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net == "NULL"} {
+        continue
+      }
+      lappend detached [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+  return $detached
+}
+
+# A leaf buffer drives register clock pins. It must come from the root
+# through buffers alone, without a clock gate or an inverter on the way.
+proc ungated_leaf_buffers {root_net} {
+  set leaves {}
+  set nets [list $root_net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output == "NULL"} {
+          continue
+        }
+        lappend next $output
+        foreach load [$output getITerms] {
+          if {[[$load getMTerm] getName] == "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+            lappend leaves $inst
+            break
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc attach_macro_clock_pins {detached} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_center [expr {([$core xMin] + [$core xMax]) / 2.0 / $units}]
+
+  set by_macro [dict create]
+  foreach item $detached {
+    lassign $item iterm root_name
+    dict lappend by_macro [[$iterm getInst] getName] $iterm
+    dict set roots [[$iterm getInst] getName] $root_name
+  }
+
+  dict for {name iterms} $by_macro {
+    set root [$block findNet [dict get $roots $name]]
+    lassign [box_center [[lindex $iterms 0] getBBox]] x y
+    set nearest ""
+    set best 1e30
+    foreach leaf [ungated_leaf_buffers $root] {
+      lassign [box_center [$leaf getBBox]] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $leaf
+      }
+    }
+    if {$nearest == ""} {
+      error "no leaf of the [dict get $roots $name] tree for $name"
+    }
+
+    set buffer [odb::dbInst_create $block [$nearest getMaster] "${name}_clkbuf"]
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+
+    # Beside the pins, on the side of the logic; legalized with the repairs
+    set side [expr {$x < $core_center ? 1.5 : -1.5}]
+    $buffer setLocation [expr {round(($x + $side) * $units)}] [expr {round($y * $units)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s clocked by %s beside %s, %.1f um away" $name [$buffer getName] [$nearest getName] $best]
+  }
+}
+
+# Placement snapshot
+# An ECO destroys the wires of every net whose cells were added, resized
+# or moved, so that the router connects them afresh.
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $snapshot
+}
+
+proc changed_nets {snapshot} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] == $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Extraction
+# The SPEF goes beside the stage's database, where the abstract's timing
+# views and later stages find it.
+proc extract_stage {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(BUILD)/$name.spef
+  read_spef $::env(BUILD)/$name.spef
+}
+
+# Markers left in a router report, one line each that names a type
+proc count_router_markers {report} {
+  if {![file exists $report]} {
+    error "the router wrote no report at $report"
+  }
+  set source [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $source]]
+  close $source
+  return $count
+}
+
+proc report_stage_timing {} {
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_clock_skew -digits 1
+  report_clock_latency -digits 1
+  report_checks -path_delay max -format full_clock_expanded -digits 1
+  report_checks -path_delay min -format full_clock_expanded -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

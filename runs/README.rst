@@ -100,3 +100,23 @@ core.
      - not routed
      - not routed
      - 81,223 um2, 73%
+   * - `route-1 <route-1.rst>`__
+     - ``cfbbde4``
+     - qos_channel
+     - GDS
+     - +35.5
+     - 0
+     - +13.2
+     - none
+     - 0
+     - 11,564 um2 (sign-off)
+   * - `route-1 <route-1.rst>`__
+     - ``cfbbde4``
+     - trencin_qos
+     - GDS
+     - +1.0
+     - 0
+     - +9.3
+     - none
+     - 0
+     - see the record

@@ -11,9 +11,11 @@ Clocks
 ``ctrl_clk`` is ``clk`` divided by two in the chip's clock unit, with its rising
 edges on every second ``clk`` rising edge. We assume the divider's
 clock-to-output puts ``ctrl_clk`` 0 to 60 ps after ``clk`` at the block's clock
-pins, at every corner. The constraints declare this as a source-latency window
-on the generated clock, so paths between the two clocks are timed with it. A
-divider outside that window needs new constraints and a new sign-off run.
+pins, at every corner. The constraints time the paths between the two clocks
+with this window as extra uncertainty between them: 60 ps more on setup from
+``ctrl_clk`` to ``clk`` and on hold from ``clk`` to ``ctrl_clk``, the two
+directions in which a late ``ctrl_clk`` hurts. A divider outside that window
+needs new constraints and a new sign-off run.
 
 In scan shift and capture the clock unit drives both clock ports from the scan
 clock, in phase, at up to 200 MHz.
@@ -43,3 +45,12 @@ The IR-drop analysis assumes one VDD and one VSS bump every 50 um over the die,
 each fed over its 16 um pad on the M9 straps, and 3 mW in each macro. The 2%
 static drop is shared as 0.5% inside a partition and 1.5% from the bumps to the
 partition pins.
+
+The bumps of each rail form a grid of 50 um in both directions. The first VDD
+bump sits on the westmost VDD strap of M9, 25 um above the south edge, and the
+VSS bumps are offset from the VDD bumps by 25 um in both directions. Each bump
+feeds its strap at eight points 2 um apart along the 16 um under its pad. On the
+546 x 209 um die this gives 44 bumps per rail. The feed points are generated
+from the routed top by ``scripts/bump_sources.py`` into the top's sign-off
+configuration. A chip with another bump pitch needs the points generated again
+and a new IR run.

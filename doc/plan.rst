@@ -163,9 +163,13 @@ Clocking and resets
 ``clk`` is the 1.2 GHz core clock, 833 ps at SS, 0.63 V and 100 C.
 ``ctrl_clk`` is made outside by dividing ``clk`` by two, with its rising edges
 on every second ``clk`` rising edge. The constraints declare it as generated
-from ``clk`` with a source-latency window of 0 to 60 ps for the outside
-divider's clock-to-output, so every path between the two is timed at every
-corner. The partitions see ``clk`` alone.
+from ``clk``. The outside divider's clock-to-output puts ``ctrl_clk`` 0 to 60 ps
+behind ``clk``, and the constraints charge those 60 ps to the paths between the
+two clocks as extra uncertainty, on setup out of ``ctrl_clk`` and on hold into
+it. A source latency would have charged the same 60 ps to paths within
+``ctrl_clk`` too, whose launch and capture share the divider. Every path
+between the two clocks is timed at every corner. The partitions see ``clk``
+alone.
 
 Between the two clocks there are no synchronizers, because the clocks are
 synchronous. A core event toward the slave is held as a level until the slave

@@ -39,6 +39,10 @@ output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# IR runs at the requirements' 3 mW per SRAM macro.
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]

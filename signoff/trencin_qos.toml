@@ -1,5 +1,5 @@
 # Top level with the four channel partitions as a hardened block
-include = "signoff/trencin_qos.limits.toml"
+include = ["signoff/trencin_qos.limits.toml", "signoff/trencin_qos.bumps.toml"]
 design = "designs/trencin_qos.json"
 patience = 3
 
@@ -30,6 +30,12 @@ name = "*"
 modes = ["capture"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# IR runs at the requirements' 3 mW per SRAM macro, and the bump feed
+# points come from the integration notes' bump model.
+[power]
+macro_mw.fakeregfile_32x46 = 3.0
+macro_mw.fakeregfile_64x64 = 3.0
 
 [[macro]]
 name = "fakeregfile_32x46"

@@ -200,6 +200,21 @@ proc count_router_markers {report} {
   return $count
 }
 
+# Signal nets with two or more pins and no wire
+proc count_unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1 && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc report_stage_timing {} {
   report_worst_slack -max -digits 1
   report_tns -max -digits 1

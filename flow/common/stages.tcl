@@ -28,7 +28,12 @@ proc find_macro {pattern} {
 proc report_threshold_shares {} {
   set counts {R 0 L 0 SL 0}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavor]} {
+    set master [$inst getMaster]
+    # fill, taps and decaps are not logic
+    if {[$master getType] ne "CORE" || [regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
       dict incr counts $flavor
     }
   }

@@ -19,6 +19,7 @@ check_antennas
 set drc_report $::env(BUILD)/reports/8_final_drc.rpt
 drt::check_drc -output_file $drc_report
 puts "Router markers: [count_router_markers $drc_report]"
+puts "Unrouted nets: [count_unrouted_nets]"
 
 # The database and the DEF are written ahead of extraction, which drops
 # the router's patches.

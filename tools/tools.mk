@@ -13,6 +13,11 @@ SYNTH = gatesyn --run-record $4/run.json tools/synth.tcl $1 $2 $3 $4 $5
 # One layout stage; the script follows
 PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
 
+# A session that only reads a built database and writes views or a netlist
+# from it; the script follows
+VIEW_THREADS := 4
+PNR_VIEW = laypnr -exit -no_splash -threads $(VIEW_THREADS)
+
 # Four-state simulation for the bench's scripts, with the sources, top and
 # plusargs to follow
 export POPPY_SIM := poppy sim --seed 1
@@ -77,25 +82,25 @@ endef
 CELL_MODELS = gatesyn models $(addprefix --lib ,$(CELL_LIBS)) -o $1
 
 # Four-state simulation of the scan harness; the file list and top follow.
-SCAN_SIM := poppy sim --seed 1 --timescale 1ns/1ps
+SCAN_SIM := poppy sim --seed 1 --timescale 1ns/1ps --threads 4 --build-threads 4
 
-# Equivalence of a placed netlist
+# Equivalence of a routed netlist
 # As EQUIV, for the netlist file $2, with synthesis's stages from folder $5
 # as hints and scan held off. The scan outputs come off the reference and off
 # a copy of the netlist, which also drops the tap cells, since no Liberty file
 # has them. With $6, the proof must end with that exit code instead of 0.
-define EQUIV_PLACE
+define EQUIV_ROUTED
 $(file >$4.yaml,$(call EQUIV_JOB,$1,scan held))
 rm -rf $4
 mkdir -p $4/in
 gatesyn ref --top $1 $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS_$1)) $(addprefix --blackbox ,$(BLACKBOXES_$1)) --remove-port scan_out --findings $4/in/ref.findings -o $4/in/ref.v -f $3
-$(call PLACE_TRIM,$2,$4/in/netlist.v)
+$(call NETLIST_TRIM,$2,$4/in/netlist.v)
 cp -r $5/stages $4/in/stages
 mv $4.yaml $4/job.yaml
 cd $$(realpath $4) && eqcheck --config job.yaml$(if $6,; [ $$? -eq $6 ] && echo "the proof ended with exit code $6$(comma) as it should")
 endef
 
-PLACE_TRIM = awk '/^ *TAPCELL_ASAP7_75t_R [^ ]* \(\);$$/ { next } \
+NETLIST_TRIM = awk '/^ *TAPCELL_ASAP7_75t_R [^ ]* \(\);$$/ { next } \
   !done && /^ *scan_out,$$/ { removed++; next } \
   !done && /^ *scan_out\);$$/ { sub(/,$$/, ");", held); removed++; done = 1; next } \
   /\);$$/ { done = 1 } \
@@ -104,6 +109,6 @@ PLACE_TRIM = awk '/^ *TAPCELL_ASAP7_75t_R [^ ]* \(\);$$/ { next } \
   END { print held; if (removed != 1 || declared != 1) { print "no scan_out port to take off" > "/dev/stderr"; exit 1 } }' $1 > $2
 
 # Four-state simulations of the reset, from the RTL, and of the BIST, from the
-# placed netlists; the file list, top and plusargs follow.
+# routed netlists; the file list, top and plusargs follow.
 RESET_SIM := poppy sim --seed 1 --threads 4 --build-threads 4
 BIST_SIM := poppy sim --seed 1 --timescale 1ns/1ps --threads 4 --build-threads 4

@@ -170,12 +170,23 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level))))
 build/%/:
 	mkdir -p $@
 
+# Routed netlists
+# The routed and repaired stage of each level, written as Verilog, for the
+# scan shift and BIST simulations, the equivalence proof and the hand-off.
+# Fill adds no logic, so the ECO stage is the last that changes the netlist.
+NETLIST_STAGE := 7_eco
+
+define routed_rules
+build/$1/routed/netlist.v: build/$1/$(NETLIST_STAGE).odb tests/scan/netlist.tcl | build/$1/routed/ build/$1/logs/
+	$$(call logged,BUILD=build/$1 STAGE=$(NETLIST_STAGE) NETLIST_OUT=$$@ $$(PNR_VIEW) tests/scan/netlist.tcl,build/$1/logs/routed_netlist.log)
+endef
+$(foreach level,$(LEVELS),$(eval $(call routed_rules,$(level))))
+
 # Scan shift simulation
-# The netlist of a layout stage shifts a pattern through every chain. The
-# top links the partition's netlist, so that all 36 chains run. The case
-# swaps two scan inputs in a copy of the partition's netlist, and passes only
-# if the simulation then fails.
-SCAN_STAGE ?= 4_place
+# The routed netlist shifts a pattern through every chain. The top links the
+# partition's netlist, so that all 36 chains run. The case swaps two scan
+# inputs in a copy of the partition's netlist, and passes only if the
+# simulation then fails.
 SCAN_CASE := tests/cases/scan_si_swapped.py
 scan_parts_qos_channel :=
 scan_parts_trencin_qos := build/qos_channel/scan/netlist.v
@@ -184,9 +195,10 @@ scan_run = SIMULATOR="$(SCAN_SIM)" MODELS=build/models/cells.v PLATFORM_DIR=$(PL
 .PHONY: scan-sim scan-sim-case $(foreach level,$(LEVELS),scan-sim-$(level))
 scan-sim: scan-sim-$(LEVEL)
 
+# The harness reads each level's netlist from its scan folder.
 define scan_rules
-build/$1/scan/netlist.v: build/$1/$(SCAN_STAGE).odb tests/scan/netlist.tcl | build/$1/scan/ build/$1/logs/
-	$$(call logged,BUILD=build/$1 STAGE=$(SCAN_STAGE) NETLIST_OUT=$$@ $$(PNR_RUN) tests/scan/netlist.tcl,build/$1/logs/scan_netlist.log)
+build/$1/scan/netlist.v: build/$1/routed/netlist.v | build/$1/scan/
+	cp $$< $$@
 
 scan-sim-$1: build/$1/scan/netlist.v $(scan_parts_$1) build/models/cells.v
 	$(scan_run) tests/scan/run.sh $1 build/$1/scan
@@ -199,37 +211,26 @@ build/models/cells.v: | build/models/
 scan-sim-case: build/qos_channel/scan/netlist.v build/models/cells.v
 	$(scan_run) CASE=$(SCAN_CASE) tests/scan/run.sh qos_channel build/qos_channel/scan/case
 
-# Placed netlists
-# The last layout stage of each level, written as tests/scan writes it, for
-# the placed equivalence proof and the BIST simulation.
-PLACED_STAGE := 4_place
-
-define placed_rules
-build/$1/placed/netlist.v: build/$1/$(PLACED_STAGE).odb tests/scan/netlist.tcl | build/$1/placed/ build/$1/logs/
-	$$(call logged,BUILD=build/$1 STAGE=$(PLACED_STAGE) NETLIST_OUT=$$@ $$(PNR_RUN) tests/scan/netlist.tcl,build/$1/logs/placed_netlist.log)
-endef
-$(foreach level,$(LEVELS),$(eval $(call placed_rules,$(level))))
-
-# Equivalence of each placed netlist with its RTL
-# Scan is held off. The case turns an inverter at a port of a copy of the
-# partition's netlist into a buffer, and passes only if the proof then
+# Equivalence of each routed netlist with its RTL
+# Scan is held off. The case turns the buffer at cmd_valid in a copy of the
+# partition's netlist into an inverter, and passes only if the proof then
 # finds the difference (exit code 1).
-EQUIV_CASE := tests/cases/place_gate_changed.py
-.PHONY: equiv-place-case $(foreach level,$(LEVELS),equiv-place-$(level))
+PORT_CASE := tests/cases/port_buffer_inverted.py
+.PHONY: equiv-route-case $(foreach level,$(LEVELS),equiv-route-$(level))
 
-define equiv_place_rules
-build/$1/equiv-place/pass: build/$1/placed/netlist.v build/$1/synth/netlist.v | build/$1/equiv-place/
+define equiv_route_rules
+build/$1/equiv-route/pass: build/$1/routed/netlist.v build/$1/synth/netlist.v | build/$1/equiv-route/
 	rm -f $$@
-	$$(call EQUIV_PLACE,$1,build/$1/placed/netlist.v,$(FILE_LIST),build/$1/equiv-place/run,build/$1/synth)
+	$$(call EQUIV_ROUTED,$1,build/$1/routed/netlist.v,$(FILE_LIST),build/$1/equiv-route/run,build/$1/synth)
 	touch $$@
 
-equiv-place-$1: build/$1/equiv-place/pass
+equiv-route-$1: build/$1/equiv-route/pass
 endef
-$(foreach level,$(LEVELS),$(eval $(call equiv_place_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call equiv_route_rules,$(level))))
 
-equiv-place-case: build/qos_channel/placed/netlist.v build/qos_channel/synth/netlist.v | build/qos_channel/equiv-place/
-	python3 $(EQUIV_CASE) build/qos_channel/placed/netlist.v build/qos_channel/equiv-place/changed.v
-	$(call EQUIV_PLACE,qos_channel,build/qos_channel/equiv-place/changed.v,$(FILE_LIST),build/qos_channel/equiv-place/case,build/qos_channel/synth,1)
+equiv-route-case: build/qos_channel/routed/netlist.v build/qos_channel/synth/netlist.v | build/qos_channel/equiv-route/
+	python3 $(PORT_CASE) build/qos_channel/routed/netlist.v build/qos_channel/equiv-route/changed.v cmd_valid
+	$(call EQUIV_ROUTED,qos_channel,build/qos_channel/equiv-route/changed.v,$(FILE_LIST),build/qos_channel/equiv-route/case,build/qos_channel/synth,1)
 
 # Reset simulation
 # The top-level RTL from an unknown state, with every control output checked
@@ -244,13 +245,13 @@ reset-sim: | build/trencin_qos/
 reset-sim-case: | build/trencin_qos/
 	SIMULATOR="$(RESET_SIM)" CASE=$(RESET_CASE) tests/reset/run.sh build/trencin_qos/reset-sim/case
 
-# BIST on the placed netlists
+# BIST on the routed netlists
 # The top links the partition's netlist. One run has every macro sound and
 # one has the fault that the interface specification names, which must fail
-# exactly its macro. The case breaks the partition's mbist_out in a copy of its
-# netlist, and passes only if the run then fails.
+# exactly its macro. The case inverts the partition's mbist_out in a copy of
+# its netlist, and passes only if the run then fails.
 BIST_FAULT := u_chan2.u_payload_b
-bist_parts := build/trencin_qos/placed/netlist.v build/qos_channel/placed/netlist.v
+bist_parts := build/trencin_qos/routed/netlist.v build/qos_channel/routed/netlist.v
 bist_run = SIMULATOR="$(BIST_SIM)" MODELS=build/models/cells.v PLATFORM_DIR=$(PLATFORM_DIR) tests/bist/run.sh
 .PHONY: bist-gate bist-gate-case
 
@@ -259,8 +260,86 @@ bist-gate: $(bist_parts) build/models/cells.v
 	$(bist_run) $(bist_parts) build/trencin_qos/bist-gate/fault $(BIST_FAULT)
 
 bist-gate-case: $(bist_parts) build/models/cells.v | build/trencin_qos/bist-gate/
-	python3 $(EQUIV_CASE) build/qos_channel/placed/netlist.v build/trencin_qos/bist-gate/partition_changed.v mbist_out
-	EXPECT=fail $(bist_run) build/trencin_qos/placed/netlist.v build/trencin_qos/bist-gate/partition_changed.v build/trencin_qos/bist-gate/case
+	python3 $(PORT_CASE) build/qos_channel/routed/netlist.v build/trencin_qos/bist-gate/partition_changed.v mbist_out
+	EXPECT=fail $(bist_run) build/trencin_qos/routed/netlist.v build/trencin_qos/bist-gate/partition_changed.v build/trencin_qos/bist-gate/case
+
+# Top views
+# The top's abstract and its timing views, one session a corner, from the
+# routed and repaired top. Each corner links the partition's view of the
+# same corner.
+TOP_VIEWS := build/trencin_qos/abstract/trencin_qos.lef \
+  $(foreach corner,ss tt ff,build/trencin_qos/abstract/trencin_qos_$(corner).lib)
+views_stamp := $(call stamp,build/trencin_qos/stamps/9_views,flow/trencin_qos/9_views.tcl $(call flow_common,trencin_qos) constraints/trencin_qos/flow.sdc /opt/signoff/sdc.tcl,$(LAYPNR_VERSION) $(PNR_VIEW) $(NETLIST_STAGE))
+.PHONY: views-trencin_qos
+
+views-trencin_qos: $(TOP_VIEWS)
+
+$(TOP_VIEWS) &: build/trencin_qos/$(NETLIST_STAGE).odb $(ABSTRACT) $(views_stamp) | build/trencin_qos/logs/
+	$(call logged,LEVEL=trencin_qos BUILD=build/trencin_qos PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(VIEW_THREADS) \
+	  SDC=constraints/trencin_qos/flow.sdc STAGE=$(NETLIST_STAGE) $(PNR_VIEW) flow/trencin_qos/9_views.tcl,build/trencin_qos/logs/9_views.log)
+
+# Hand-off
+# Each level's layout, abstract, timing views, routed netlist, parasitics and
+# the SDC of every mode, with the partition's port budgets and, at the top,
+# the map of the BIST collars. The SDCs keep their folder, so that their
+# source lines hold from the level's hand-off folder. The index gives the
+# sha256 of every file and the commit of the tree that wrote the hand-off.
+HANDOFF := build/handoff
+handoff_sdc := func bist shift capture flow scan
+handoff_views_qos_channel := $(ABSTRACT)
+handoff_views_trencin_qos := $(TOP_VIEWS)
+handoff_extra_qos_channel := port_budgets.csv
+handoff_extra_trencin_qos := collar_map.csv
+handoff_files := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(level).gds $(level).v $(level).spef \
+  $(notdir $(handoff_views_$(level))) $(handoff_extra_$(level)) $(foreach name,$(handoff_sdc),constraints/$(level)/$(name).sdc)))
+.PHONY: handoff collar-map-case
+
+define handoff_rules
+$(HANDOFF)/$1/$1.gds: build/$1/final.gds | $(HANDOFF)/$1/
+	cp $$< $$@
+
+$(HANDOFF)/$1/$1.v: build/$1/routed/netlist.v | $(HANDOFF)/$1/
+	cp $$< $$@
+
+$(HANDOFF)/$1/$1.spef: build/$1/8_final.spef | $(HANDOFF)/$1/
+	cp $$< $$@
+
+$(addprefix $(HANDOFF)/$1/,$(notdir $(handoff_views_$1))): $(HANDOFF)/$1/%: build/$1/abstract/% | $(HANDOFF)/$1/
+	cp $$< $$@
+
+$(foreach name,$(handoff_sdc),$(HANDOFF)/$1/constraints/$1/$(name).sdc): $(HANDOFF)/$1/%: % | $(HANDOFF)/$1/constraints/$1/
+	cp $$< $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+$(HANDOFF)/qos_channel/port_budgets.csv: scripts/port_budgets.py signoff/qos_channel.toml signoff/qos_channel.limits.toml \
+  build/qos_channel/routed/netlist.v $(wildcard constraints/qos_channel/*.sdc) | $(HANDOFF)/qos_channel/
+	python3 scripts/port_budgets.py signoff/qos_channel.toml build/qos_channel/routed/netlist.v $@
+
+$(HANDOFF)/trencin_qos/collar_map.csv: scripts/collar_map.py build/trencin_qos/routed/netlist.v build/qos_channel/routed/netlist.v | $(HANDOFF)/trencin_qos/
+	python3 scripts/collar_map.py build/trencin_qos/routed/netlist.v build/qos_channel/routed/netlist.v $@
+
+# The index is written anew on every run, so that it names the tree at hand.
+handoff: $(handoff_files)
+	commit=$$(git rev-parse HEAD) && changes=$$(git --no-optional-locks status --porcelain) && \
+	{ echo "# Trencin-QOS hand-off, the sha256 of every file"; \
+	  echo "# commit of the tree that wrote it: $$commit$${changes:+ modified}"; \
+	  echo "# The SDCs source /opt/signoff/sdc.tcl for their port budgets. That file is not part of the hand-off."; \
+	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(handoff_files)); } > $(HANDOFF)/index.txt.new
+	mv $(HANDOFF)/index.txt.new $(HANDOFF)/index.txt
+	head -n 2 $(HANDOFF)/index.txt
+
+# The map must fail on a top netlist with one macro taken out.
+COLLAR_CASE := tests/cases/collar_macro_removed.py
+
+collar-map-case: build/trencin_qos/routed/netlist.v build/qos_channel/routed/netlist.v | build/trencin_qos/collar-map/
+	rm -f build/trencin_qos/collar-map/removed.csv
+	python3 $(COLLAR_CASE) build/trencin_qos/routed/netlist.v build/trencin_qos/collar-map/removed.v
+	! python3 scripts/collar_map.py build/trencin_qos/collar-map/removed.v build/qos_channel/routed/netlist.v \
+	  build/trencin_qos/collar-map/removed.csv > build/trencin_qos/collar-map/case.log 2>&1
+	grep 'found 13 macros, expected 14' build/trencin_qos/collar-map/case.log
+	test ! -e build/trencin_qos/collar-map/removed.csv
+	echo "PASS: the map fails on the netlist with a macro taken out"
 
 # Sign-off, model and bench
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run signoff/$(level).toml))
@@ -276,3 +355,50 @@ designs: rtl/files.f
 
 ci:
 	.ci/run
+
+# Flat timing
+# Each mode and corner is timed in a session of its own, on the netlists of
+# both levels after the ECO and the parasitics of their final layouts. The
+# partition is first timed alone, so that each flat session can tell how hold
+# inside the partitions changes. Sessions run one after another, each adds a
+# line to the summary, and any failed session fails the target. The case adds
+# 300 ps to the input delay of the requests in a copy of the func
+# constraints, and passes only if the session then finds negative setup slack.
+FLAT := build/flat
+FLAT_MODES := func bist shift capture
+FLAT_CORNERS := SS FF
+FLAT_THREADS := 4
+FLAT_NETLISTS := $(foreach level,$(LEVELS),$(FLAT)/$(level).v)
+FLAT_CASE := tests/cases/flat_requests_late.py
+flat_inputs := $(FLAT_NETLISTS) $(foreach level,$(LEVELS),build/$(level)/8_final.odb) scripts/flat_timing.tcl
+
+# level, mode, corner, constraints, folder, summary
+flat_session = LEVEL=$1 MODE=$2 CORNER=$3 SDC=$4 OUT=$5 SUMMARY=$6 FLAT=$(FLAT) THREADS=$(FLAT_THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/flat_timing.tcl > $5.log 2>&1
+
+.PHONY: flat-timing flat-timing-case
+
+$(FLAT_NETLISTS): $(FLAT)/%.v: build/%/7_eco.odb scripts/flat_netlist.tcl | $(FLAT)/
+	$(call logged,LEVEL=$* NETLIST_OUT=$@ $(PNR_RUN) scripts/flat_netlist.tcl,$(FLAT)/$*_netlist.log)
+
+flat-timing: $(flat_inputs)
+	rm -f $(FLAT)/summary.txt $(FLAT)/alone-summary.txt
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    alone=$(FLAT)/alone-$$mode-$$corner; \
+	    $(call flat_session,qos_channel,$$mode,$$corner,constraints/qos_channel/$$mode.sdc,$$alone,$(FLAT)/alone-summary.txt) || status=1; \
+	    ALONE=$$alone $(call flat_session,trencin_qos,$$mode,$$corner,constraints/trencin_qos/$$mode.sdc,$(FLAT)/$$mode-$$corner,$(FLAT)/summary.txt) || status=1; \
+	    grep -q "^$$mode  *$$corner " $(FLAT)/summary.txt || echo "$$mode $$corner: no result, see $(FLAT)/$$mode-$$corner.log" >> $(FLAT)/summary.txt; \
+	  done; \
+	done; \
+	cat $(FLAT)/alone-summary.txt $(FLAT)/summary.txt; \
+	exit $$status
+
+flat-timing-case: $(flat_inputs) $(FLAT_CASE) | $(FLAT)/case/
+	python3 $(FLAT_CASE) constraints/trencin_qos $(FLAT)/case
+	rm -f $(FLAT)/case/summary.txt
+	! $(call flat_session,trencin_qos,func,SS,$(FLAT)/case/func.sdc,$(FLAT)/case/func-SS,$(FLAT)/case/summary.txt)
+	grep '^FAIL' $(FLAT)/case/func-SS/report.txt
+	grep -q '^FAIL negative setup slack' $(FLAT)/case/func-SS/report.txt
+	echo "PASS: the flat timing finds negative setup slack with the requests 300 ps late"

@@ -1,4 +1,4 @@
-// Memory BIST on the placed netlists of both levels, started and read back
+// Memory BIST on the gate-level netlists of both levels, started and read back
 // over AXI4-Lite.
 `timescale 1ns / 1ps
 
@@ -230,7 +230,7 @@ module bist_gate_tb;
       $finish;
     end
     $display("FAIL bist: %0d errors", error_count);
-    $fatal(1, "BIST on the placed netlists failed");
+    $fatal(1, "BIST on the gate-level netlists failed");
   end
 
   // watchdog

@@ -1,5 +1,5 @@
 #!/bin/sh
-# BIST on the placed netlists: tests/bist/run.sh TOP_NETLIST PARTITION_NETLIST FOLDER [FAULT]
+# BIST on the gate-level netlists: tests/bist/run.sh TOP_NETLIST PARTITION_NETLIST FOLDER [FAULT]
 # With EXPECT=fail the run passes only if the bench finds a fault that the
 # plusargs did not announce.
 set -u
@@ -41,7 +41,7 @@ plusargs=
 start=$(date +%s)
 $SIMULATOR -f "$out/files.f" --top bist_gate_tb $plusargs > "$out/sim.log" 2>&1
 status=$?
-echo "BIST on the placed netlists${fault:+ with $fault faulty}: $(( $(date +%s) - start )) s, log $out/sim.log"
+echo "BIST on the gate-level netlists${fault:+ with $fault faulty}: $(( $(date +%s) - start )) s, log $out/sim.log"
 grep '^BIST_STATUS\|^expecting' "$out/sim.log"
 
 if [ "${EXPECT:-pass}" = fail ]; then
@@ -51,6 +51,6 @@ if [ "${EXPECT:-pass}" = fail ]; then
 fi
 [ "$status" -eq 0 ] && grep -q '^PASS bist' "$out/sim.log" || {
   tail -n 20 "$out/sim.log"
-  fail "BIST on the placed netlists (status $status)"
+  fail "BIST on the gate-level netlists (status $status)"
 }
 grep '^PASS bist' "$out/sim.log"

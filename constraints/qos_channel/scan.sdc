@@ -30,3 +30,12 @@ set_input_delay {*}$core -max 2500 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 2500 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# Scan ports
+# The top passes scan_in and scan_out straight between its west pins and the
+# partitions, with no register of its own, so the outside's half period and
+# the top's wires come before the partition. The partition keeps a quarter of
+# the period on these ports, which its first and last chain flops need only a
+# buffer of.
+set_input_delay {*}$core -max 3750 [get_ports scan_in*]
+set_output_delay {*}$core -max 3750 [get_ports scan_out*]

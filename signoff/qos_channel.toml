@@ -61,3 +61,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement, so the RTL only declares the scan ports"
+
+[[allow]]
+what = "constant_output"
+names = ["cmd_data[31]", "cmd_data[32]", "cmd_data[33]", "cmd_data[34]", "cmd_data[35]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]", "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]"]
+reason = "bits 47:31 of the DRAM command format are zero in every command"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[6]", "cfg_data[7]", "cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
+reason = "the configuration bus is 16 bits wide for every register, and the partition's one register, the 6-bit age limit, reads its low bits"
+

@@ -66,3 +66,29 @@ reason = "scan flops are swapped and stitched after placement, so the RTL only d
 what = "latch"
 names = ["scan_lockup_0"]
 reason = "lockup latch where top chain 0 passes from ctrl_clk flops to clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["cmd0_data[31]", "cmd0_data[32]", "cmd0_data[33]", "cmd0_data[34]", "cmd0_data[35]", "cmd0_data[36]", "cmd0_data[37]", "cmd0_data[38]", "cmd0_data[39]", "cmd0_data[40]", "cmd0_data[41]", "cmd0_data[42]", "cmd0_data[43]", "cmd0_data[44]", "cmd0_data[45]", "cmd0_data[46]", "cmd0_data[47]", "cmd1_data[31]", "cmd1_data[32]", "cmd1_data[33]", "cmd1_data[34]", "cmd1_data[35]", "cmd1_data[36]", "cmd1_data[37]", "cmd1_data[38]", "cmd1_data[39]", "cmd1_data[40]", "cmd1_data[41]", "cmd1_data[42]", "cmd1_data[43]", "cmd1_data[44]", "cmd1_data[45]", "cmd1_data[46]", "cmd1_data[47]", "cmd2_data[31]", "cmd2_data[32]", "cmd2_data[33]", "cmd2_data[34]", "cmd2_data[35]", "cmd2_data[36]", "cmd2_data[37]", "cmd2_data[38]", "cmd2_data[39]", "cmd2_data[40]", "cmd2_data[41]", "cmd2_data[42]", "cmd2_data[43]", "cmd2_data[44]", "cmd2_data[45]", "cmd2_data[46]", "cmd2_data[47]", "cmd3_data[31]", "cmd3_data[32]", "cmd3_data[33]", "cmd3_data[34]", "cmd3_data[35]", "cmd3_data[36]", "cmd3_data[37]", "cmd3_data[38]", "cmd3_data[39]", "cmd3_data[40]", "cmd3_data[41]", "cmd3_data[42]", "cmd3_data[43]", "cmd3_data[44]", "cmd3_data[45]", "cmd3_data[46]", "cmd3_data[47]"]
+reason = "bits 47:31 of the DRAM command format are zero in every command"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[34]", "rsp_data[35]", "rsp_data[36]", "rsp_data[37]", "rsp_data[38]", "rsp_data[39]"]
+reason = "bits 39:34 of the response format are zero in every response"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "every register is 32 bits wide and word aligned, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wstrb"]
+reason = "write strobes are ignored and every write writes all 32 bits, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[76]", "req_data[77]", "req_data[78]", "req_data[79]"]
+reason = "bits 79:76 of the request format are reserved and ignored"
+

@@ -93,30 +93,37 @@ module chan_picker
   end
 
   // Queues with an eligible slot, for the queue choice. We look at eight
-  // queues in each pick cycle, so each subchannel's view is renewed every
-  // eight cycles. The view of the subchannel in phase and that of the other
-  // swap at every edge, like the deficits.
-  logic [1:0]            group_q;
+  // queues in each pick cycle and at each group on two visits of a
+  // subchannel in a row, so each subchannel's view is renewed every sixteen
+  // cycles. Under row hits tCCD_S lets a subchannel issue a column command
+  // only on every other visit, and a single look would catch half the groups
+  // on the idle visits every time, so we keep a queue seen on either look.
+  // The view of the subchannel in phase and that of the other swap at every
+  // edge, like the deficits.
+  logic [2:0]            step_q;
+  logic [1:0]            group;
   logic [NUM_QUEUES-1:0] current_queues_q;
   logic [NUM_QUEUES-1:0] other_queues_q;
   logic [NUM_QUEUES-1:0] seen_queues;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group_q <= '0;
+      step_q <= '0;
     end else if (phase) begin
-      group_q <= group_q + 2'd1;
+      step_q <= step_q + 3'd1;
     end
   end
+
+  assign group = step_q[2:1];
 
   always_comb begin
     seen_queues = other_queues_q;
     for (int k = 0; k < 8; k++) begin
       logic [NUM_SLOTS-1:0] member;
       for (int i = 0; i < NUM_SLOTS; i++) begin
-        member[i] = rank_q[i] != 3'd0 && slot_queue[i] == {group_q, 3'(k)};
+        member[i] = rank_q[i] != 3'd0 && slot_queue[i] == {group, 3'(k)};
       end
-      seen_queues[{group_q, 3'(k)}] = |member;
+      seen_queues[{group, 3'(k)}] = |member || (step_q[0] && other_queues_q[{group, 3'(k)}]);
     end
   end
 

@@ -244,7 +244,9 @@ module mbist_ctrl (
     end
   end
 
-  assign hold_traffic = busy_q;
+  // The clear pass of the statistics starts one edge after the run ends, so
+  // the end pulse holds traffic too. Without it req_ready rose for one cycle.
+  assign hold_traffic = busy_q || run_end;
   assign busy = busy_q;
 
 endmodule

@@ -52,6 +52,7 @@ module mbist_ctrl (
   logic       launched_q;
   logic       abort_due_q;
   logic       aborted_q;
+  logic [15:0] run_cycles_q;
   logic [5:0] pending_q;
   logic [2:0] command_q;
   logic [3:0] link_in_q;
@@ -112,13 +113,21 @@ module mbist_ctrl (
   end
 
   // run length, saturating
+  // The count runs in its own register and reaches BIST_CYCLES only when a
+  // run finishes, so that an aborted run leaves the last figure in place.
+  always_ff @(posedge clk) begin
+    if (begin_run) begin
+      run_cycles_q <= 16'd1;
+    end else if (busy_q && run_cycles_q != 16'hffff) begin
+      run_cycles_q <= run_cycles_q + 16'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycles <= 16'd0;
-    end else if (begin_run) begin
-      cycles <= 16'd1;
-    end else if (busy_q && cycles != 16'hffff) begin
-      cycles <= cycles + 16'd1;
+    end else if (finish && !aborted_q) begin
+      cycles <= run_cycles_q == 16'hffff ? run_cycles_q : run_cycles_q + 16'd1;
     end
   end
 

@@ -24,7 +24,6 @@ route: route-$(LEVEL)
 final: final-$(LEVEL)
 equiv: equiv-$(LEVEL)
 images: images-$(LEVEL)
-signoff: signoff-$(LEVEL)
 
 # Content stamps
 # A stamp holds the hash of its input files and of the words given. It is
@@ -342,7 +341,25 @@ collar-map-case: build/trencin_qos/routed/netlist.v build/qos_channel/routed/net
 	echo "PASS: the map fails on the netlist with a macro taken out"
 
 # Sign-off, model and bench
+# make signoff builds both levels to GDS, runs the sign-off command on the
+# partition and then on the top, which reads the partition's report, and
+# then our own checks. Every step runs, and the target fails if any failed.
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run signoff/$(level).toml))
+
+OWN_CHECKS := flat-timing scan-sim-trencin_qos bist-gate reset-sim \
+  equiv-route-qos_channel equiv-route-trencin_qos handoff
+
+signoff: final-trencin_qos
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || status=1; \
+	  python3 scripts/check_targets.py $$level || status=1; \
+	  python3 scripts/check_flow.py $$level || status=1; \
+	done; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) $$target || { echo "failed: $$target"; status=1; }; \
+	done; \
+	exit $$status
 
 bench:
 	tb/run_bench.sh

@@ -5,9 +5,10 @@ The plan was reviewed from the requirements and the plan alone before any
 design work, and again later from the same documents. Each row below is a
 fault that was shown with a failing case. The plan and the interface
 specification carry the fix, and the last column names the test or run that
-must show it. The column "Status" says what has run so far, from the bench at
-commit ``12bd513`` and the models of ``make model``; "open" means the test or
-run has not passed yet.
+must show it. The column "Status" says what has run so far: the bench at
+commit ``12bd513``, the models of ``make model``, and the sign-off, flat
+timing and gate-level runs recorded in ``runs/``. "open" means the test or run
+has not passed yet.
 
 First review
 ------------
@@ -91,10 +92,14 @@ First review
      - The outside divider makes ``ctrl_clk`` trail ``clk`` by tens of
        picoseconds, which a generated clock without source latency hides.
      - serious
-     - Source-latency window on ``ctrl_clk`` in every mode, stated in the
-       integration notes.
+     - A 0 to 60 ps window for ``ctrl_clk`` in every mode, stated in the
+       integration notes. The constraints charge it to the crossing paths
+       as uncertainty, since a source latency also charged it to paths
+       within ``ctrl_clk`` (flat hold there fell to -50.7 ps at FF).
      - Sign-off and flat timing of the crossing paths at both corners.
-     - open
+     - flat timing at SS and FF (layouts of ``cfbbde4``): crossing paths
+       +1.0 ps setup and +26.0 ps hold, with the window charged as
+       uncertainty and, as a check, as a 0 to 60 ps source latency
    * - R9
      - The plan's top flop count left out its own port, transport and collar
        registers, so the top did not fit four chains.
@@ -102,7 +107,8 @@ First review
      - Recount, 16-bit collar bypasses, configuration in the core domain,
        ceiling of 4 x 1,350, one lockup latch where a chain changes clock.
      - Flop counts at each synthesis; scan shift simulation.
-     - open
+     - 10,601 and 4,536 flops after synthesis; shift simulation passes all
+       36 chains of the routed netlists
    * - R10
      - One feed point per bump at a 50 um pitch measured 2.7% of drop at
        1.6 W/mm2, so the top's 1.5% share holds only to about 0.9 W/mm2.
@@ -110,7 +116,8 @@ First review
      - Each bump fed over its 16 um pad, clock gating, power estimated
        before the split is confirmed.
      - Sign-off's IR check at both levels.
-     - open
+     - open: the first whole runs found 0.54% (partition, VDD) and 11.8%
+       (top, at a FIFO macro), see run signoff-1
    * - R11
      - LD 3's row hits keep bank 5 busy and restart tRTP before LD 7's
        precharge, so LD 7's older read never becomes eligible.
@@ -152,7 +159,7 @@ First review
      - Both clock ports driven from the scan clock in shift, both declared at
        5 ns, one lockup latch where a chain changes clock.
      - Scan shift simulation through every chain.
-     - open
+     - shift simulation passes all 36 chains of the routed netlists
    * - R16
      - Two 64-word payload macros hold at most 64 slots.
      - minor
@@ -173,14 +180,15 @@ First review
      - minor
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
      - Shift-mode hold in sign-off at the fast corner.
-     - open
+     - sign-off shift hold at FF: partition +12.8 ps, top slack passes in
+       every mode (run signoff-1)
    * - R19
      - The test bypass select in series after the macro's read data was not
        counted in the read-path budget.
      - minor
      - About 25 ps counted in the read-path budget.
      - Placed and signed-off setup on the payload read paths.
-     - open
+     - partition sign-off setup +41.8 ps at SS (run signoff-1)
 
 Second review
 -------------
@@ -256,7 +264,8 @@ Second review
        ``test_mode`` 1) joins hold repair and the flat timing script at both
        corners.
      - Flat timing in the capture view at the fast corner.
-     - open
+     - sign-off capture hold at FF: partition +12.8 ps, top passes; flat
+       timing in capture at FF +9.3 ps
 
 Changes after review
 --------------------
@@ -362,7 +371,8 @@ were reviewed again from the requirements and those two documents.
      - The window is 0 to 60 ps in the specification, constraints and
        integration notes.
      - Sign-off hold on the crossing paths at the fast corner.
-     - open
+     - sign-off hold at FF passes at the top (run signoff-1); flat timing
+       +26.0 ps on the crossing paths
 
 The same review asked the specification to settle several outcomes: the class
 and subchannel of a miss, which responses a counter read includes, counter

@@ -46,11 +46,11 @@ each fed over its 16 um pad on the M9 straps, and 3 mW in each macro. The 2%
 static drop is shared as 0.5% inside a partition and 1.5% from the bumps to the
 partition pins.
 
-The bumps of each rail form a grid of 50 um in both directions. The first VDD
-bump sits on the westmost VDD strap of M9, 25 um above the south edge, and the
-VSS bumps are offset from the VDD bumps by 25 um in both directions. Each bump
-feeds its strap at eight points 2 um apart along the 16 um under its pad. On the
-546 x 209 um die this gives 44 bumps per rail. The feed points are generated
-from the routed top by ``scripts/bump_sources.py`` into the top's sign-off
+The bumps of each rail form a grid of 50 um in both directions, centred on
+the die. Both rails share the bump rows, and each VSS bump sits 25 um east of
+a VDD bump, on the nearest strap of its rail. Each bump feeds its M9 strap at
+eight points 2 um apart along the 16 um under its pad. On the 546 x 209 um die
+this gives four rows of 11 bumps per rail. The feed points are generated from
+the routed top by ``scripts/bump_sources.py`` into the top's sign-off
 configuration. A chip with another bump pitch needs the points generated again
 and a new IR run.

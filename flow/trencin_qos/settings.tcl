@@ -53,9 +53,9 @@ set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.48 pitch 10.8 offset 2.16}
-set m8_strap {width 1.6 spacing 1.6 pitch 20.0 offset 4.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 25.0 offset 5.0}
-set macro_strap {width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
+set m8_strap {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
+set m9_strap {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
+set macro_strap {width 0.312 spacing 0.144 pitch 2.16 offset 0.5}
 set via67_cut_pitch 0.078
 set via89_cut_pitch 0.114
 

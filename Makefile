@@ -154,7 +154,7 @@ build/$1/images/$2.png: build/$1/$2.def $(image_lefs_$1)
 
 images-$1: build/$1/images/$2.png
 endef
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call image_rule,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) 8_final,$(eval $(call image_rule,$(level),$(stage)))))
 
 # Equivalence of each synthesized netlist with its RTL
 define equiv_rule

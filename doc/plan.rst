@@ -347,15 +347,25 @@ and ``NUM_SLOTS`` stays at 128.
      - Flop ceiling
      - LVT / RVT / SLVT after synthesis
    * - ``qos_channel``
-     - 75,735
-     - 10,601
+     - 75,950
+     - 10,602
      - 10,800
-     - 38.3 / 56.1 / 5.6%
+     - 38.3 / 55.7 / 6.0%
    * - ``trencin_qos``
-     - 17,391
-     - 4,536
+     - 17,241
+     - 4,552
      - 5,400
-     - 36.7 / 61.0 / 2.3%
+     - 38.9 / 58.7 / 2.3%
 
-These counts are from synthesis at commit ``f8d44e0``. The top's count leaves
-out the four partitions, which it keeps as a black box.
+These counts are from synthesis at commit ``b2053cc``, with the RTL as frozen.
+The top's count leaves out the four partitions, which it keeps as a black box.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``7d6d25e``. The last changes before the freeze
+came from the first sign-off and bench runs: the picker's eligible-queue view
+(commit ``e7b4b8f``), traffic held between a BIST run's end and its clear pass
+(``745e38e``), and ``BIST_CYCLES`` kept over an aborted run (``7d6d25e``).
+Any later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.

@@ -141,10 +141,12 @@ module top_transport
   end
 
   // commands to the pins
+  // The partition drives zero between commands and the pin stage takes the
+  // data only with its valid, so the transport stage takes it every cycle.
+  // A valid that enabled all 31 bits crossed the strip with a fanout tree
+  // and took 76 ps more than half the period after the western partition.
   always_ff @(posedge clk) begin
-    if (chan_cmd_valid) begin
-      cmd_transport_data <= chan_cmd_data[CMD_USED-1:0];
-    end
+    cmd_transport_data <= chan_cmd_data[CMD_USED-1:0];
   end
 
   always_ff @(posedge clk) begin

@@ -51,6 +51,16 @@ module chan_banks
   output logic [1:0]          refresh_bank
 );
 
+  // Assertions wait for the first reset, since a random start can show a
+  // released reset before the pin's reset has come through.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   localparam logic [3:0] WAIT_RCD = 4'(pick_wait(T_RCD));
   localparam logic [3:0] WAIT_RP = 4'(pick_wait(T_RP));
   localparam logic [4:0] WAIT_RAS = 5'(pick_wait(T_RAS));
@@ -301,7 +311,7 @@ module chan_banks
 
     assign last_write_q[s] = last_write;
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) owed |-> debt != 3'(REFRESH_DEBT_MAX))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) owed |-> debt != 3'(REFRESH_DEBT_MAX))
       else $error("refresh owed beyond the postponement limit");
   end
 
@@ -509,19 +519,19 @@ module chan_banks
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) activate |->
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) activate |->
     (!bank_open_q[event_index] && bank_ready_q[event_index] == 4'd0
      && activate_wait_q[phase][event_bg] == 2'd0 && event_faw_free
      && recovery_q[phase][event_bank] == 7'd0))
     else $error("ACT breaks a timing rule");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) column_command |->
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) column_command |->
     (bank_open_q[event_index] && bank_ready_q[event_index] == 4'd0
      && (read ? read_wait_q[phase][event_bg] == 5'd0 : write_wait_q[phase][event_bg] == 4'd0)))
     else $error("RD or WR breaks a timing rule");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) precharge |->
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) precharge |->
     (bank_open_q[event_index] && bank_pre_q[event_index] == 5'd0))
     else $error("PRE breaks a timing rule");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) refresh |-> refresh_clear)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) refresh |-> refresh_clear)
     else $error("REFsb to a bank that is open or within tRP");
 
 endmodule

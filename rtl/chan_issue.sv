@@ -20,6 +20,16 @@ module chan_issue
   output logic [CMD_BITS-1:0]  cmd_data
 );
 
+  // Assertions wait for the first reset, since a random start can show a
+  // released reset before the pin's reset has come through.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   // Bits 47:31 are zero in every command, so only the fields below them are
   // registered.
   localparam int USED_BITS = 31;
@@ -136,7 +146,7 @@ module chan_issue
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(act_window) <= 4)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) $countones(act_window) <= 4)
       else $error("tFAW broken");
 
     for (genvar k = 0; k < 4; k++) begin : g_rule_index

@@ -49,6 +49,16 @@ module chan_picker
   output logic [SLOT_BITS-1:0] pick_slot
 );
 
+  // Assertions wait for the first reset, since a random start can show a
+  // released reset before the pin's reset has come through.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   localparam int HALF = NUM_SLOTS / 2;
 
   logic [2:0] rank_q [NUM_SLOTS];
@@ -287,7 +297,7 @@ module chan_picker
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_slot |-> (rank_q[index] inside {[3'd1:3'd6]}))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) take_slot |-> (rank_q[index] inside {[3'd1:3'd6]}))
     else $error("picked slot is not eligible");
 
 endmodule

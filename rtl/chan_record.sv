@@ -25,6 +25,16 @@ module chan_record
   output logic [REC_BITS-1:0]  rec_data
 );
 
+  // Assertions wait for the first reset, since a random start can show a
+  // released reset before the pin's reset has come through.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   localparam int CREDIT_BITS = $clog2(RECORD_CREDITS + 1);
 
   logic [CREDIT_BITS-1:0] credits_q;
@@ -116,9 +126,9 @@ module chan_record
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_return && !send && credits_q == CREDIT_BITS'(RECORD_CREDITS)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) !(credit_return && !send && credits_q == CREDIT_BITS'(RECORD_CREDITS)))
     else $error("record credit returned beyond the FIFO depth");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> (done & chosen) != '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) send |-> (done & chosen) != '0)
     else $error("record of a slot that is not done");
 
 endmodule

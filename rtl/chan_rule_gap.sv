@@ -9,6 +9,16 @@ module chan_rule_gap #(
   input logic second
 );
 
+  // Assertions wait for the first reset, since a random start can show a
+  // released reset before the pin's reset has come through.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   localparam int BITS = $clog2(CYCLES);
 
   logic [BITS-1:0] quiet_q;
@@ -23,7 +33,7 @@ module chan_rule_gap #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) second |-> quiet_q == '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) second |-> quiet_q == '0)
     else $error("DRAM timing rule of %0d cycles broken", CYCLES);
 
 endmodule

@@ -101,6 +101,16 @@ module chan_slot
   output logic                scan_hit
 );
 
+  // Assertions wait for the first reset, since a random start can show a
+  // released reset before the pin's reset has come through.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   localparam logic [2:0] FREE = 3'd0;
   localparam logic [2:0] QUEUED = 3'd1;
   localparam logic [2:0] ISSUED = 3'd2;
@@ -397,13 +407,13 @@ module chan_slot
   assign scan_hit = queued && sub_q == scan_sub && count_q == 7'd0 && age_q >= scan_age;
 
   // hazards
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (line_decrement && !fresh) |-> count_q != 7'd0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) (line_decrement && !fresh) |-> count_q != 7'd0)
     else $error("order count underflow");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc |-> state_q == FREE)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) alloc |-> state_q == FREE)
     else $error("allocation of a busy slot");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (column_event && event_self) |-> (queued && hit && count_zero))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) (column_event && event_self) |-> (queued && hit && count_zero))
     else $error("column command without row hit or at nonzero order count");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_self |-> state_q == RECORDED)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) free_self |-> state_q == RECORDED)
     else $error("release of a slot that was not recorded");
 
 endmodule

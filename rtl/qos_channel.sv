@@ -37,6 +37,7 @@ module qos_channel
   output logic [7:0]               scan_out
 );
 
+
   // port registers
   logic                     rst_q;
   logic                     req_valid_q;
@@ -732,11 +733,21 @@ module qos_channel
   // scan chains are stitched after synthesis
   assign scan_out = '0;
 
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b1) req_valid_q |-> alloc_free_q)
+  // Assertions wait for the first reset, since a random start can show a
+  // released reset before the pin's reset has come through.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !assert_armed) req_valid_q |-> alloc_free_q)
     else $error("request without a free slot");
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b1) $onehot0(alloc))
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !assert_armed) $onehot0(alloc))
     else $error("allocation is not one-hot");
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b1) $onehot0(slot_match))
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !assert_armed) $onehot0(slot_match))
     else $error("two tails on one line");
 
 endmodule

@@ -36,6 +36,16 @@ module top_axil_slave (
   output logic [31:0] wdata
 );
 
+  // Assertions wait for the first reset, since a random start can show a
+  // released reset before the pin's reset has come through.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge ctrl_clk) begin
+    if (!ctrl_rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -168,12 +178,12 @@ module top_axil_slave (
     end
   end
 
-  assert property (@(posedge ctrl_clk) disable iff (ctrl_rst_n !== 1'b1) !(axil_bvalid && axil_rvalid))
+  assert property (@(posedge ctrl_clk) disable iff (ctrl_rst_n !== 1'b1 || !assert_armed) !(axil_bvalid && axil_rvalid))
     else $error("write and read responses at once");
-  assert property (@(posedge ctrl_clk) disable iff (ctrl_rst_n !== 1'b1)
+  assert property (@(posedge ctrl_clk) disable iff (ctrl_rst_n !== 1'b1 || !assert_armed)
                    state != IDLE |-> !(axil_arready || axil_awready || axil_wready))
     else $error("slave ready during an access");
-  assert property (@(posedge ctrl_clk) disable iff (ctrl_rst_n !== 1'b1) strobe |=> !strobe)
+  assert property (@(posedge ctrl_clk) disable iff (ctrl_rst_n !== 1'b1 || !assert_armed) strobe |=> !strobe)
     else $error("two strobes in a row");
 
 endmodule

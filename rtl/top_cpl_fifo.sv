@@ -31,6 +31,16 @@ module top_cpl_fifo
   output logic                 bist_fail
 );
 
+  // Assertions wait for the first reset, since a random start can show a
+  // released reset before the pin's reset has come through.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = RECORD_CREDITS;
   localparam int ADDR_BITS = $clog2(DEPTH);
 
@@ -106,10 +116,10 @@ module top_cpl_fifo
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
                    !(write_valid && stored == (ADDR_BITS + 1)'(DEPTH)))
     else $error("completion FIFO overflow");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !head_valid))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) !(pop && !head_valid))
     else $error("completion FIFO popped while empty");
 
 endmodule

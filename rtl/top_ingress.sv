@@ -35,6 +35,16 @@ module top_ingress
   output logic                                idle
 );
 
+  // Assertions wait for the first reset, since a random start can show a
+  // released reset before the pin's reset has come through.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   localparam int CREDIT_BITS = SLOT_BITS + 1;
 
   // pin register, edge 1
@@ -208,10 +218,10 @@ module top_ingress
   // We drop a release beyond NUM_SLOTS above. It would mean that a partition
   // freed a slot twice.
   for (genvar k = 0; k < NUM_CHANNELS; k++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
                      !(slot_release[k] && !credit_taken[k] && credit_full[k]))
       else $error("slot credit of channel %0d above %0d", k, NUM_SLOTS);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
                      !(credit_taken[k] && credit[k] == '0))
       else $error("request sent to channel %0d without a credit", k);
   end

@@ -33,6 +33,16 @@ module top_load_monitor
   output logic [TIME_BITS-1:0]       skid_latency
 );
 
+  // Assertions wait for the first reset, since a random start can show a
+  // released reset before the pin's reset has come through.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   // Four channels of NUM_SLOTS plus two requests not yet holding a credit.
   localparam int OUTSTANDING_BITS = $clog2(NUM_CHANNELS * NUM_SLOTS + 3);
 
@@ -95,7 +105,7 @@ module top_load_monitor
                                 occ_low, occ_mid, occ_high, lat_low, lat_mid, lat_high);
 
   for (genvar ld = 0; ld < NUM_LDS; ld++) begin : g_outstanding_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
                      !(take_valid && take_ld == ld && !(accept_valid && accept_ld == ld)
                        && outstanding[ld] == '0))
       else $error("outstanding count of LD %0d below zero", ld);

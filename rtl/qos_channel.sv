@@ -733,15 +733,19 @@ module qos_channel
   // scan chains are stitched after synthesis
   assign scan_out = '0;
 
-  // Assertions wait for the first reset, since a random start can show a
-  // released reset before the pin's reset has come through.
-  logic assert_armed = 1'b0;
+  // Assertions wait until the reset has been low for eight cycles, which no
+  // random start of the reset pipeline shows, so they judge nothing that the
+  // pin's reset has not reached. Every reset is longer than that.
+  logic [3:0] reset_cycles = 4'd0;
+  logic       assert_armed;
 
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      assert_armed <= 1'b1;
+    if (reset_cycles != 4'd8) begin
+      reset_cycles <= rst_q ? 4'd0 : reset_cycles + 4'd1;
     end
   end
+
+  assign assert_armed = reset_cycles == 4'd8;
 
   assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !assert_armed) req_valid_q |-> alloc_free_q)
     else $error("request without a free slot");

@@ -36,15 +36,19 @@ module top_axil_slave (
   output logic [31:0] wdata
 );
 
-  // Assertions wait for the first reset, since a random start can show a
-  // released reset before the pin's reset has come through.
-  logic assert_armed = 1'b0;
+  // Assertions wait until the reset has been low for eight cycles, which no
+  // random start of the reset pipeline shows, so they judge nothing that the
+  // pin's reset has not reached. Every reset is longer than that.
+  logic [3:0] reset_cycles = 4'd0;
+  logic       assert_armed;
 
   always_ff @(posedge ctrl_clk) begin
-    if (!ctrl_rst_n) begin
-      assert_armed <= 1'b1;
+    if (reset_cycles != 4'd8) begin
+      reset_cycles <= ctrl_rst_n ? 4'd0 : reset_cycles + 4'd1;
     end
   end
+
+  assign assert_armed = reset_cycles == 4'd8;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;

@@ -3,6 +3,10 @@ include = ["signoff/trencin_qos.limits.toml", "signoff/trencin_qos.bumps.toml"]
 design = "designs/trencin_qos.json"
 patience = 3
 
+# In scan capture the clock unit drives both clock ports from the scan clock,
+# in phase, so the capture constraints create them as two clocks of one phase.
+related_clocks = [["clk", "ctrl_clk"]]
+
 [files]
 synth = "build/trencin_qos/synth/netlist.v"
 def = "build/trencin_qos/final.def"
@@ -92,3 +96,10 @@ what = "unread_input"
 names = ["req_data[76]", "req_data[77]", "req_data[78]", "req_data[79]"]
 reason = "bits 79:76 of the request format are reserved and ignored"
 
+
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "bist"]
+reason = "scan inputs reach only the SI pins of scan flops, which take D while scan_en is held at 0 in func and bist"

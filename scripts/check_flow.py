@@ -18,9 +18,17 @@ PATTERNS = {
 }
 
 
+# Clock tree figures of the rising edges, reported and not judged here:
+# sign-off holds the port registers to their mean arrival.
+TREE_LATENCY = re.compile(r"^([\d.]+)\s+([\d.]+) latency$")
+TREE_SKEW = re.compile(r"^([\d.]+) skew$")
+
+
 def read_figures(path):
     """Last value of each figure in the log; a figure seen twice takes the later one."""
     figures = {}
+    tree = {}
+    rising = False
     with open(path) as source:
         for line in source:
             line = line.strip()
@@ -28,7 +36,16 @@ def read_figures(path):
                 match = pattern.match(line)
                 if match:
                     figures[item] = float(match.group(1))
-    return figures
+            if line == "rise -> rise":
+                rising = True
+            elif line.startswith("fall -> fall"):
+                rising = False
+            elif rising and TREE_LATENCY.match(line):
+                low, high = TREE_LATENCY.match(line).groups()
+                tree["insertion"] = (float(low), float(high))
+            elif rising and TREE_SKEW.match(line):
+                tree["skew"] = float(TREE_SKEW.match(line).group(1))
+    return figures, tree
 
 
 def judge(item, value):
@@ -64,7 +81,7 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    figures = read_figures(log)
+    figures, tree = read_figures(log)
     listed = read_pending(os.path.join(root, "signoff", "pending"))
     passed = failed = 0
     print(f"Checking {args.level} in {log}")
@@ -84,6 +101,13 @@ def main():
         else:
             print(f"FAIL {item}: {text}")
             failed += 1
+    if "insertion" in tree and "skew" in tree:
+        low, high = tree["insertion"]
+        print(f"note clock tree: insertion {low:.1f} to {high:.1f} ps, skew {tree['skew']:.1f} ps "
+              "over every clock pin, gates and macros included, with the derates")
+    else:
+        print("FAIL clock tree: no insertion delay or skew in the log")
+        failed += 1
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

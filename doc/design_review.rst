@@ -116,8 +116,9 @@ First review
      - Each bump fed over its 16 um pad, clock gating, power estimated
        before the split is confirmed.
      - Sign-off's IR check at both levels.
-     - open: the first whole runs found 0.54% (partition, VDD) and 11.8%
-       (top, at a FIFO macro), see run signoff-1
+     - open: 0.88% in the partition and 7.0% at the top's east FIFO macro
+       (run signoff-2; 11.8% before the top's mesh was made denser),
+       standard cells about 0.35% and 1.5%
    * - R11
      - LD 3's row hits keep bank 5 busy and restart tRTP before LD 7's
        precharge, so LD 7's older read never becomes eligible.
@@ -188,7 +189,7 @@ First review
      - minor
      - About 25 ps counted in the read-path budget.
      - Placed and signed-off setup on the payload read paths.
-     - partition sign-off setup +41.8 ps at SS (run signoff-1)
+     - partition sign-off setup +38.2 ps at SS (run signoff-2)
 
 Second review
 -------------

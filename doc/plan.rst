@@ -352,12 +352,13 @@ and ``NUM_SLOTS`` stays at 128.
      - 10,800
      - 38.3 / 55.7 / 6.0%
    * - ``trencin_qos``
-     - 17,241
+     - 17,178
      - 4,552
      - 5,400
-     - 38.9 / 58.7 / 2.3%
+     - 37.6 / 59.7 / 2.7%
 
-These counts are from synthesis at commit ``b2053cc``, with the RTL as frozen.
+These counts are from synthesis at commit ``5b3ff58``, after the transport
+change below.
 The top's count leaves out the four partitions, which it keeps as a black box.
 
 RTL freeze
@@ -368,4 +369,10 @@ came from the first sign-off and bench runs: the picker's eligible-queue view
 (commit ``e7b4b8f``), traffic held between a BIST run's end and its clear pass
 (``745e38e``), and ``BIST_CYCLES`` kept over an aborted run (``7d6d25e``).
 Any later RTL change needs a reason from a report, a review or a failing test,
-named in its commit.
+named in its commit. Three came after the freeze, each from a report of run
+signoff-2: the transport stage takes each command's data every cycle, since
+the valid's fanout went over the partitions' output budget in flat timing
+(``9ec7ced``), and the assertions wait for a reset of eight cycles before they
+judge, since sign-off's gate-level runs from random starts stopped on them
+before any reset had come through (``5b3ff58``, ``be83cf2``). The last two
+change no gate.

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is setup slack
 at 833 ps at the SS corner with the flow's constraints, 5% derate and 25 ps of
-uncertainty. Before the clock tree the clocks are ideal, so hold is not
+uncertainty; for the sign-off runs it is sign-off's own, and hold is its worst
+over every mode and corner. Before the clock tree the clocks are ideal, so hold is not
 judged there. Area is the placed cell area (cells, taps and macros) over the
 core.
 
@@ -120,3 +121,44 @@ core.
      - none
      - 0
      - see the record
+   * - `signoff-1 <signoff-1.rst>`__
+     - ``cfbbde4``
+     - qos_channel
+     - whole sign-off
+     - +41.8
+     - 0
+     - +12.8
+     - none
+     - 0
+     - 11,564 um2 (sign-off)
+   * - `signoff-1 <signoff-1.rst>`__
+     - ``cfbbde4``
+     - trencin_qos
+     - sign-off, stopped by memory
+     - +20.6
+     - 0
+     - +25.7
+     - none
+     - 0
+     - see the record
+   * - `signoff-2 <signoff-2.rst>`__
+     - ``5b3ff58``
+     - qos_channel
+     - whole sign-off
+     - +38.2
+     - 0
+     - +12.7
+     - none
+     - 0
+     - 11,597 um2, 65.5% (sign-off)
+   * - `signoff-2 <signoff-2.rst>`__
+     - ``5b3ff58``
+     - trencin_qos
+     - whole sign-off
+     - +3.0
+     - 0
+     - +9.7
+     - none
+     - 0
+     - 81,756 um2, 73% (flow)
+

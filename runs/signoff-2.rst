@@ -122,3 +122,37 @@ On the routed netlists of this run: scan shift through all 36 chains passed
 equal to the RTL, the reset simulation and the hand-off with its collar map
 passed, and the floorplan and final-layout checks passed at both levels. Each
 broken-input case failed as it should.
+
+Report lines
+------------
+
+Partition (its run found no locked files beside the checkout it ran in, so
+lock reads not applicable there; the top's run compared them and passed)::
+
+    pass setup/func/SS: 0.038177 ns (at least 0), g_slot[46].u_slot.bg[0]$_DFF_P_/QN
+      to u_picker.present_low_q[5]$_SDFF_PP0_/D
+    pass hold/func/FF: 0.012712 ns (at least 0), g_slot[45].u_slot.tag[0]$_DFF_P_/QN
+      to g_slot[45].u_slot.tag[3]$_DFF_P_/SI
+    fail drop/VDD: 0.78386 % (at most 0.5), 5.49 mV at u_payload_a.g_macro.u_macro (5.26, 132.912)
+    fail drop/VSS: 0.88129 % (at most 0.5), 6.17 mV at u_payload_a.g_macro.u_macro (5.26, 132.528)
+    fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+    pass control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+    SIGNOFF FAIL qos_channel (not signed off): 24 passed; failed: ir; open: mutants
+
+Top::
+
+    pass setup/func/SS: 0.003015 ns (at least 0), u_core_reset.pipe_q[2]$_DFF_P_/QN
+      to u_axil.axil_rdata[16]$_DFFE_PP_/D
+    pass hold/func/FF: 0.009674 ns (at least 0), u_merger.skid[31]$_DFFE_PP_/QN
+      to u_load_monitor.now[2]$_SDFF_PP0_/SI
+    fail drop/VDD: 7.03 % (at most 1.5), 49.2 mV at u_cpl_fifo3.u_ram.g_macro.u_macro (541.28, 162.96)
+    fail drop/VSS: 2.7194 % (at most 1.5), 19 mV at u_cpl_fifo0.u_ram.g_macro.u_macro (126.56, 162.192)
+    fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    pass control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent, 1 set aside)
+    SIGNOFF FAIL trencin_qos (not signed off): 24 passed; failed: gatesim, crossings, ir, levels;
+      open: mutants
+
+Run again at ``d1d5046`` with ``--only gatesim,crossings``::
+
+    PASS  crossings    7 of 7 items passed, 59 s
+    PASS  gatesim      24 of 24 items passed, 379 s

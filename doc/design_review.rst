@@ -118,7 +118,8 @@ First review
      - Sign-off's IR check at both levels.
      - open: 0.88% in the partition and 7.0% at the top's east FIFO macro
        (run signoff-2; 11.8% before the top's mesh was made denser),
-       standard cells about 0.35% and 1.5%
+       standard cells about 0.35% and 1.5%; power 238.5 mW on the workload
+       at TT (2.1 W/mm2), over the plan's estimate of 100 to 150 mW
    * - R11
      - LD 3's row hits keep bank 5 busy and restart tRTP before LD 7's
        precharge, so LD 7's older read never becomes eligible.

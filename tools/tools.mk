@@ -3,8 +3,8 @@
 THREADS := 8
 
 # Versions go into the content stamps, so a new tool reruns its stages.
-GATESYN_VERSION := $(shell gatesyn --version 2>/dev/null)
-LAYPNR_VERSION := $(shell laypnr --version 2>/dev/null)
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 
 # Synthesis of level $1 from file list $2 under SDC $3 into folder $4, with
 # SLVT held to $5 percent of the cells
@@ -20,7 +20,7 @@ PNR_VIEW = laypnr -exit -no_splash -threads $(VIEW_THREADS)
 
 # Four-state simulation for the bench's scripts, with the sources, top and
 # plusargs to follow
-export POPPY_SIM := poppy sim --seed 1
+export FOUR_STATE_SIM := poppy sim --seed 1
 
 # Equivalence
 # The reference and the job read the same slow-corner libraries as synthesis.

@@ -42,7 +42,7 @@ logged = $1 > $2 2>&1 || { tail -n 40 $2; echo "failed: see $2"; exit 1; }
 RTL_FILES := $(FILE_LIST) $(wildcard rtl/*.sv rtl/*.svh)
 
 define synth_rules
-synth_stamp_$1 := $$(call stamp,build/$1/stamps/synth,$(RTL_FILES) constraints/$1/flow.sdc /opt/signoff/sdc.tcl tools/synth.tcl,$(GATESYN_VERSION) $$(call SYNTH,$1,$(FILE_LIST),constraints/$1/flow.sdc,build/$1/synth,$(SLVT_LIMIT)))
+synth_stamp_$1 := $$(call stamp,build/$1/stamps/synth,$(RTL_FILES) constraints/$1/flow.sdc /opt/signoff/sdc.tcl tools/synth.tcl,$(SYNTH_VERSION) $$(call SYNTH,$1,$(FILE_LIST),constraints/$1/flow.sdc,build/$1/synth,$(SLVT_LIMIT)))
 
 build/$1/synth/netlist.v: $$(synth_stamp_$1)
 	rm -rf build/$1/synth
@@ -66,7 +66,7 @@ flow_common = $(wildcard flow/common/*.tcl) $(filter-out flow/$1/[0-9]_%,$(wildc
 
 # level, stage, what the stage reads from earlier steps
 define stage_rule
-stage_stamp_$1_$2 := $$(call stamp,build/$1/stamps/$2,flow/$1/$2.tcl $$(call flow_common,$1) constraints/$1/flow.sdc /opt/signoff/sdc.tcl,$(LAYPNR_VERSION) $$(call pnr_env,$1) $(PNR_RUN))
+stage_stamp_$1_$2 := $$(call stamp,build/$1/stamps/$2,flow/$1/$2.tcl $$(call flow_common,$1) constraints/$1/flow.sdc /opt/signoff/sdc.tcl,$(LAYOUT_VERSION) $$(call pnr_env,$1) $(PNR_RUN))
 
 build/$1/$2.odb build/$1/$2.def &: $3 $$(stage_stamp_$1_$2)
 	mkdir -p build/$1/logs
@@ -93,7 +93,7 @@ $(foreach level,$(LEVELS),$(eval place-$(level): build/$(level)/$(lastword $(STA
 # else from placement, so that the top can start before the partition is
 # routed. Fill changes neither, so the ECO stage is the last they need.
 ABSTRACT_STAGE := $(lastword 4_place $(foreach stage,6_route 7_eco,$(if $(wildcard build/qos_channel/$(stage).odb),$(stage))))
-abstract_stamp := $(call stamp,build/qos_channel/stamps/5_abstract,flow/qos_channel/5_abstract.tcl $(call flow_common,qos_channel) constraints/qos_channel/flow.sdc /opt/signoff/sdc.tcl,$(LAYPNR_VERSION) $(call pnr_env,qos_channel) $(PNR_RUN) $(ABSTRACT_STAGE))
+abstract_stamp := $(call stamp,build/qos_channel/stamps/5_abstract,flow/qos_channel/5_abstract.tcl $(call flow_common,qos_channel) constraints/qos_channel/flow.sdc /opt/signoff/sdc.tcl,$(LAYOUT_VERSION) $(call pnr_env,qos_channel) $(PNR_RUN) $(ABSTRACT_STAGE))
 
 $(ABSTRACT) &: build/qos_channel/$(ABSTRACT_STAGE).odb $(abstract_stamp)
 	mkdir -p build/qos_channel/logs
@@ -268,7 +268,7 @@ bist-gate-case: $(bist_parts) build/models/cells.v | build/trencin_qos/bist-gate
 # same corner.
 TOP_VIEWS := build/trencin_qos/abstract/trencin_qos.lef \
   $(foreach corner,ss tt ff,build/trencin_qos/abstract/trencin_qos_$(corner).lib)
-views_stamp := $(call stamp,build/trencin_qos/stamps/9_views,flow/trencin_qos/9_views.tcl $(call flow_common,trencin_qos) constraints/trencin_qos/flow.sdc /opt/signoff/sdc.tcl,$(LAYPNR_VERSION) $(PNR_VIEW) $(NETLIST_STAGE))
+views_stamp := $(call stamp,build/trencin_qos/stamps/9_views,flow/trencin_qos/9_views.tcl $(call flow_common,trencin_qos) constraints/trencin_qos/flow.sdc /opt/signoff/sdc.tcl,$(LAYOUT_VERSION) $(PNR_VIEW) $(NETLIST_STAGE))
 .PHONY: views-trencin_qos
 
 views-trencin_qos: $(TOP_VIEWS)

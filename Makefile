@@ -41,8 +41,14 @@ logged = $1 > $2 2>&1 || { tail -n 40 $2; echo "failed: see $2"; exit 1; }
 # Synthesis
 RTL_FILES := $(FILE_LIST) $(wildcard rtl/*.sv rtl/*.svh)
 
+# The partition's stamp leaves out the files that only the top reads, so
+# that a change at the top does not rebuild the partition's layout.
+TOP_ONLY_RTL := $(wildcard rtl/top_*.sv) rtl/trencin_qos.sv rtl/mbist_ctrl.sv rtl/reset_pipe.sv
+RTL_FILES_qos_channel := $(filter-out $(TOP_ONLY_RTL),$(RTL_FILES))
+RTL_FILES_trencin_qos := $(RTL_FILES)
+
 define synth_rules
-synth_stamp_$1 := $$(call stamp,build/$1/stamps/synth,$(RTL_FILES) constraints/$1/flow.sdc /opt/signoff/sdc.tcl tools/synth.tcl,$(SYNTH_VERSION) $$(call SYNTH,$1,$(FILE_LIST),constraints/$1/flow.sdc,build/$1/synth,$(SLVT_LIMIT)))
+synth_stamp_$1 := $$(call stamp,build/$1/stamps/synth,$$(RTL_FILES_$1) constraints/$1/flow.sdc /opt/signoff/sdc.tcl tools/synth.tcl,$(SYNTH_VERSION) $$(call SYNTH,$1,$(FILE_LIST),constraints/$1/flow.sdc,build/$1/synth,$(SLVT_LIMIT)))
 
 build/$1/synth/netlist.v: $$(synth_stamp_$1)
 	rm -rf build/$1/synth

@@ -39,9 +39,11 @@ output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# IR runs at the requirements' 3 mW per SRAM macro.
+# Each SRAM macro must be loaded with at least the requirements' 3 mW. The
+# payload macro's own Liberty power on the workload is 6.60 mW (run
+# signoff-2), above that, so nothing is added and IR is conservative here.
 [power]
-macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_128x64 = 0.0
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -134,10 +134,11 @@ module top_transport
   end
 
   // records toward the completion FIFO
+  // The FIFO writes only with record_valid, so the data is taken every
+  // cycle. The valid as an enable of all 46 bits took 171 ps more than half
+  // the period after the partition in flat timing.
   always_ff @(posedge clk) begin
-    if (chan_rec_valid) begin
-      record_data <= chan_rec_data;
-    end
+    record_data <= chan_rec_data;
   end
 
   // commands to the pins

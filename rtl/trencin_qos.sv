@@ -58,12 +58,29 @@ module trencin_qos
 );
 
   // resets
-  logic core_rst_n;
+  // Each unit takes the core reset from its own copy of the last stage. A
+  // single register driving the synchronous resets across the strip was the
+  // top's worst setup path.
+  localparam int RESET_INGRESS = 0;
+  localparam int RESET_MERGER = 1;
+  localparam int RESET_LOAD = 2;
+  localparam int RESET_METER = 3;
+  localparam int RESET_STATS = 4;
+  localparam int RESET_AXIL = 5;
+  localparam int RESET_REGFILE = 6;
+  localparam int RESET_MBIST = 7;
+  localparam int RESET_TRANSPORT = 8;
+  localparam int RESET_FIFO = RESET_TRANSPORT + NUM_CHANNELS;
+  localparam int RESET_UNITS = RESET_FIFO + NUM_CHANNELS;
+
+  logic [RESET_UNITS-1:0] core_rst_n;
   logic core_rst_early_n;
   logic ctrl_reset_n;
   logic ctrl_reset_early_n;
 
-  reset_pipe u_core_reset (
+  reset_pipe #(
+    .UNITS(RESET_UNITS)
+  ) u_core_reset (
     .clk(clk),
     .rst_pin_n(rst_n),
     .rst_early_n(core_rst_early_n),
@@ -151,7 +168,7 @@ module trencin_qos
 
   top_ingress u_ingress (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_INGRESS]),
     .rst_early_n(core_rst_early_n),
     .req_valid(req_valid),
     .req_ready(req_ready),
@@ -197,7 +214,7 @@ module trencin_qos
 
   top_merger u_merger (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_MERGER]),
     .head_valid(head_valid),
     .head_data(head_data),
     .pop(pop),
@@ -225,7 +242,7 @@ module trencin_qos
 
   top_load_monitor u_load_monitor (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_LOAD]),
     .now(now),
     .accept_valid(accept_valid),
     .accept_ld(accept_ld),
@@ -255,7 +272,7 @@ module trencin_qos
 
   top_meter u_meter (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_METER]),
     .take_valid(take_valid),
     .take_queue({take_ld, take_class}),
     .alloc(alloc),
@@ -277,7 +294,7 @@ module trencin_qos
 
   top_stats u_stats (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_STATS]),
     .test_mode(test_mode),
     .take_valid(take_valid),
     .take_error(take_error),
@@ -334,7 +351,7 @@ module trencin_qos
     .axil_rready(axil_rready),
     .axil_rdata(axil_rdata),
     .axil_rresp(axil_rresp),
-    .core_ready(core_rst_n),
+    .core_ready(core_rst_n[RESET_AXIL]),
     .resp_level(resp_level),
     .resp_data(resp_data),
     .toggle(ctrl_toggle),
@@ -346,7 +363,7 @@ module trencin_qos
 
   top_regfile u_regfile (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_REGFILE]),
     .test_mode(test_mode),
     .ctrl_reset_n(ctrl_reset_n),
     .ctrl_toggle(ctrl_toggle),
@@ -393,7 +410,7 @@ module trencin_qos
 
   mbist_ctrl u_mbist (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_MBIST]),
     .start(bist_start),
     .abort(bist_abort),
     .idle(core_idle),
@@ -467,7 +484,7 @@ module trencin_qos
   for (genvar k = 0; k < NUM_CHANNELS; k++) begin : g_channel
     top_transport u_transport (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_rst_n[RESET_TRANSPORT + k]),
       .request_valid(map_valid && map_channel == k),
       .request_data(map_data),
       .free_valid(take_valid && take_channel == k),
@@ -642,7 +659,7 @@ module trencin_qos
   // completion FIFOs
   top_cpl_fifo u_cpl_fifo0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_FIFO]),
     .test_mode(test_mode),
     .write_valid(record_valid[0]),
     .write_data(record_data[0]),
@@ -663,7 +680,7 @@ module trencin_qos
 
   top_cpl_fifo u_cpl_fifo1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_FIFO + 1]),
     .test_mode(test_mode),
     .write_valid(record_valid[1]),
     .write_data(record_data[1]),
@@ -684,7 +701,7 @@ module trencin_qos
 
   top_cpl_fifo u_cpl_fifo2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_FIFO + 2]),
     .test_mode(test_mode),
     .write_valid(record_valid[2]),
     .write_data(record_data[2]),
@@ -705,7 +722,7 @@ module trencin_qos
 
   top_cpl_fifo u_cpl_fifo3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_FIFO + 3]),
     .test_mode(test_mode),
     .write_valid(record_valid[3]),
     .write_data(record_data[3]),

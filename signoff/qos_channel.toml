@@ -39,11 +39,10 @@ output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Each SRAM macro must be loaded with at least the requirements' 3 mW. The
-# payload macro's own Liberty power on the workload is 6.60 mW (run
-# signoff-2), above that, so nothing is added and IR is conservative here.
-[power]
-macro_mw.fakeregfile_128x64 = 0.0
+# Each SRAM macro must be loaded with at least the requirements' 3 mW for
+# IR. The payload macro's own Liberty power on the workload is 6.60 mW (run
+# signoff-2), above that, so power.macro_mw adds nothing and IR is
+# conservative here.
 
 [[macro]]
 name = "fakeregfile_128x64"

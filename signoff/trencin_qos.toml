@@ -35,14 +35,12 @@ modes = ["capture"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
 
-# Each SRAM macro must be loaded with at least the requirements' 3 mW. The
-# models' own Liberty power on the workload is 6.60 mW for the completion
-# FIFO and 6.59 mW for the statistics macro (run signoff-2), above that, so
-# nothing is added and IR is conservative here. The bump feed points come
-# from the integration notes' bump model.
-[power]
-macro_mw.fakeregfile_32x46 = 0.0
-macro_mw.fakeregfile_64x64 = 0.0
+# Each SRAM macro must be loaded with at least the requirements' 3 mW for
+# IR. The models' own Liberty power on the workload is 6.60 mW for the
+# completion FIFO and 6.59 mW for the statistics macro (run signoff-2),
+# above that, so power.macro_mw adds nothing and IR is conservative here.
+# The bump feed points come from the integration notes' bump model, in the
+# included bump file.
 
 [[macro]]
 name = "fakeregfile_32x46"

@@ -34,13 +34,21 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via67_cut_pitch
 
 # Payload macro grid
 # The macros' supply pins are M4 bars across their full width, which the M5
-# straps cross.
+# straps cross. Each macro draws about 9 mA on a rail. With the core's M6
+# alone above the M5 straps, most of the drop was in the M6 straps and the
+# V5 cuts over the macro, so the macro grid has M6 straps of its own at half
+# the core's pitch and M5 straps at half the former pitch.
 define_pdn_grid -name payload -voltage_domains CORE -macro -cells $macros -halo $macro_grid_halo
 add_pdn_stripe -grid payload -layer M5 \
   -width [dict get $macro_strap width] \
   -spacing [dict get $macro_strap spacing] \
   -pitch [dict get $macro_strap pitch] \
   -offset [dict get $macro_strap offset]
+add_pdn_stripe -grid payload -layer M6 \
+  -width [dict get $macro_m6_strap width] \
+  -spacing [dict get $macro_m6_strap spacing] \
+  -pitch [dict get $macro_m6_strap pitch] \
+  -offset [dict get $macro_m6_strap offset]
 add_pdn_connect -grid payload -layers {M4 M5}
 add_pdn_connect -grid payload -layers {M5 M6}
 add_pdn_connect -grid payload -layers {M6 M7} -cut_pitch $via67_cut_pitch

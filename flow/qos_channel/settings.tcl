@@ -39,7 +39,8 @@ set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.48 pitch 10.8 offset 2.16}
-set macro_strap {width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
+set macro_strap {width 0.12 spacing 0.072 pitch 1.35 offset 0.5}
+set macro_m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.5}
 set via67_cut_pitch 0.078
 
 # Scan

@@ -1,6 +1,7 @@
 # Trencin-QOS build: synthesis and layout of both levels, model, bench and CI
 
 include tools/tools.mk
+include scripts/views.mk
 -include model/model.mk
 
 .DELETE_ON_ERROR:
@@ -321,7 +322,8 @@ $(HANDOFF)/qos_channel/port_budgets.csv: scripts/port_budgets.py signoff/qos_cha
   build/qos_channel/routed/netlist.v $(wildcard constraints/qos_channel/*.sdc) | $(HANDOFF)/qos_channel/
 	python3 scripts/port_budgets.py signoff/qos_channel.toml build/qos_channel/routed/netlist.v $@
 
-$(HANDOFF)/trencin_qos/collar_map.csv: scripts/collar_map.py build/trencin_qos/routed/netlist.v build/qos_channel/routed/netlist.v | $(HANDOFF)/trencin_qos/
+$(HANDOFF)/trencin_qos/collar_map.csv: scripts/collar_map.py build/trencin_qos/routed/netlist.v build/qos_channel/routed/netlist.v \
+  build/trencin_qos/final.def build/qos_channel/final.def | $(HANDOFF)/trencin_qos/
 	python3 scripts/collar_map.py build/trencin_qos/routed/netlist.v build/qos_channel/routed/netlist.v $@
 
 # The index is written anew on every run, so that it names the tree at hand.
@@ -353,7 +355,7 @@ collar-map-case: build/trencin_qos/routed/netlist.v build/qos_channel/routed/net
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run signoff/$(level).toml))
 
 OWN_CHECKS := flat-timing scan-sim-trencin_qos bist-gate reset-sim \
-  equiv-route-qos_channel equiv-route-trencin_qos handoff
+  equiv-route-qos_channel equiv-route-trencin_qos check-views handoff
 
 signoff: final-trencin_qos
 	status=0; \

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
-"""Maps every SRAM macro of the routed netlists to its collar, BIST link and status bit.
+"""Maps every SRAM macro of the routed netlists to its collar, BIST link, status bit and place.
 
-Usage: collar_map.py TOP_NETLIST PARTITION_NETLIST MAP_CSV
+Usage: collar_map.py TOP_NETLIST PARTITION_NETLIST MAP_CSV [--top-def DEF] [--partition-def DEF]
+
+The places come from the final DEF of each level, build/LEVEL/final.def unless
+given, and the macros' sizes from the kit's LEF under $PLATFORM_DIR/lef.
 """
 
+import argparse
 import csv
 import io
+import os
 import re
 import sys
 
@@ -22,6 +27,14 @@ STATUS_BITS.update({f"u_cpl_fifo{k}.u_ram": 8 + k for k in range(PARTITIONS)})
 STATUS_BITS.update({"u_stats.u_bytes_ram": 12, "u_stats.u_latency_ram": 13})
 
 INSTANCE = re.compile(r"^ *(\w+) +\\?(\S+) *\(", re.MULTILINE)
+PLATFORM_DIR = "/opt/orfs/flow/platforms/asap7"
+
+# DEF orientations as the matrix that takes a master's x and y to the layout's
+ORIENTATIONS = {
+    "N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+    "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0),
+}
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", re.DOTALL)
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
@@ -76,6 +89,132 @@ def partitions(text, path):
     return sorted(found)
 
 
+def read_placements(path, cells):
+    """Die area and the placed components of a DEF whose cell is one of cells, in microns."""
+    units = None
+    die = None
+    found = {}
+    statement = ""
+    inside = False
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise MapError(f"no placement: {error}")
+    with handle:
+        for line in handle:
+            if not inside:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    units = int(line.split()[3])
+                elif line.startswith("DIEAREA"):
+                    corners = [int(value) for value in re.findall(r"-?\d+", line)]
+                    if len(corners) != 4:
+                        raise MapError(f"{path}: die area is not a rectangle: {line.strip()}")
+                    die = corners
+                elif line.startswith("COMPONENTS "):
+                    inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement += line
+            if ";" not in line:
+                continue
+            fields = statement.split()
+            if len(fields) > 2 and fields[0] == "-" and fields[2] in cells:
+                placed = COMPONENT.match(statement)
+                if not placed:
+                    raise MapError(f"{path}: {fields[1]} ({fields[2]}) is not placed")
+                name, cell, _, x, y, orientation = placed.groups()
+                if orientation not in ORIENTATIONS:
+                    raise MapError(f"{path}: {name} has the unknown orientation {orientation}")
+                found[name.replace("\\", "")] = (cell, int(x) / units, int(y) / units, orientation)
+            statement = ""
+    if units is None or die is None or not inside:
+        raise MapError(f"{path}: no units, die area or components")
+    return [value / units for value in die], found
+
+
+def macro_size(cell):
+    path = os.path.join(os.environ.get("PLATFORM_DIR", PLATFORM_DIR), "lef", f"{cell}.lef")
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise MapError(f"no size for {cell}: {error}")
+    size = re.search(rf"MACRO\s+{cell}\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.DOTALL)
+    if not size:
+        raise MapError(f"{path}: no SIZE for {cell}")
+    return float(size.group(1)), float(size.group(2))
+
+
+def placed_box(x, y, orientation, width, height):
+    """The transform of a master of width by height placed at x, y."""
+    a, b, c, d = ORIENTATIONS[orientation]
+    corners = [(a * u + b * v, c * u + d * v) for u in (0, width) for v in (0, height)]
+    shift_x = x - min(u for u, _ in corners)
+    shift_y = y - min(v for _, v in corners)
+    return (a, b, c, d), shift_x, shift_y
+
+
+def combined_orientation(outer, inner):
+    a, b, c, d = outer
+    e, f, g, h = inner
+    product = (a * e + b * g, a * f + b * h, c * e + d * g, c * f + d * h)
+    for name, matrix in ORIENTATIONS.items():
+        if matrix == product:
+            return name
+    raise MapError("orientations do not combine")
+
+
+def place_rows(rows, top_def, partition_def):
+    """Each row's place on the top's die and in its own level, in microns."""
+    cells = {row[2] for row in rows}
+    top_die, top_found = read_placements(top_def, cells | {PARTITION})
+    partition_die, partition_found = read_placements(partition_def, cells)
+    partition_width = partition_die[2] - partition_die[0]
+    partition_height = partition_die[3] - partition_die[1]
+
+    expected_top = {row[1] for row in rows if row[0] == TOP}
+    expected_partition = {row[1].split("/", 1)[1] for row in rows if row[0] == PARTITION}
+    for path, found, expected in ((top_def, top_found, expected_top), (partition_def, partition_found, expected_partition)):
+        macros = {name for name, value in found.items() if value[0] != PARTITION}
+        if macros != expected:
+            raise MapError(f"{path}: placed macros {sorted(macros ^ expected)} do not match the netlist's")
+
+    placed = []
+    for row in rows:
+        level, instance, cell = row[0], row[1], row[2]
+        width, height = macro_size(cell)
+        if level == TOP:
+            found_cell, x, y, orientation = top_found[instance]
+            chip = (x, y, orientation)
+            local = chip
+        else:
+            copy, name = instance.split("/", 1)
+            if copy not in top_found or top_found[copy][0] != PARTITION:
+                raise MapError(f"{top_def}: partition {copy} is not placed")
+            _, copy_x, copy_y, copy_orientation = top_found[copy]
+            found_cell, x, y, orientation = partition_found[name]
+            local = (x, y, orientation)
+
+            # The macro's box inside the partition, turned with the copy
+            inner, _, _ = placed_box(x, y, orientation, width, height)
+            outer, shift_x, shift_y = placed_box(copy_x, copy_y, copy_orientation, partition_width, partition_height)
+            a, b, c, d = outer
+            box_width, box_height = (height, width) if inner[0] == 0 else (width, height)
+            corners = [(x - partition_die[0] + u, y - partition_die[1] + v) for u in (0, box_width) for v in (0, box_height)]
+            turned = [(a * u + b * v + shift_x, c * u + d * v + shift_y) for u, v in corners]
+            chip = (min(u for u, _ in turned), min(v for _, v in turned), combined_orientation(outer, inner))
+        if found_cell != cell:
+            raise MapError(f"{instance} is {cell} in the netlist and {found_cell} in the layout")
+
+        box_width, box_height = (height, width) if ORIENTATIONS[chip[2]][0] == 0 else (width, height)
+        if chip[0] < top_die[0] or chip[1] < top_die[1] or chip[0] + box_width > top_die[2] or chip[1] + box_height > top_die[3]:
+            raise MapError(f"{instance} at ({chip[0]:.3f}, {chip[1]:.3f}) {chip[2]} lies outside the die")
+        placed.append(list(row) + [f"{chip[0]:.3f}", f"{chip[1]:.3f}", chip[2],
+                                   f"{local[0]:.3f}", f"{local[1]:.3f}", local[2]])
+    return placed
+
+
 def build_rows(top_path, partition_path):
     top = read_module(top_path, TOP)
     partition = read_module(partition_path, PARTITION)
@@ -107,23 +246,31 @@ def build_rows(top_path, partition_path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit(__doc__.strip())
-    top_path, partition_path, output = sys.argv[1:]
+    parser = argparse.ArgumentParser(usage=__doc__.strip().splitlines()[2].replace("Usage: ", ""))
+    parser.add_argument("top_netlist")
+    parser.add_argument("partition_netlist")
+    parser.add_argument("output")
+    parser.add_argument("--top-def", default=f"build/{TOP}/final.def")
+    parser.add_argument("--partition-def", default=f"build/{PARTITION}/final.def")
+    options = parser.parse_args()
     try:
-        rows = build_rows(top_path, partition_path)
+        rows = build_rows(options.top_netlist, options.partition_netlist)
+        rows = place_rows(rows, options.top_def, options.partition_def)
     except (MapError, OSError) as error:
         sys.exit(f"collar map: {error}")
 
     text = io.StringIO()
-    text.write(f"# generated by scripts/collar_map.py from {top_path} and {partition_path}\n")
+    text.write(f"# generated by scripts/collar_map.py from {options.top_netlist}, {options.partition_netlist}, "
+               f"{options.top_def} and {options.partition_def}\n")
+    text.write("# x_um, y_um: lower left corner of the macro on the top's die; level_*: in its own level's layout\n")
     writer = csv.writer(text, lineterminator="\n")
     writer.writerow(["level", "macro_instance", "macro_cell", "wrapper_instance",
-                     "collar_fail_flop", "bist_link", "status_bit"])
+                     "collar_fail_flop", "bist_link", "status_bit",
+                     "x_um", "y_um", "orientation", "level_x_um", "level_y_um", "level_orientation"])
     writer.writerows(rows)
-    with open(output, "w") as handle:
+    with open(options.output, "w") as handle:
         handle.write(text.getvalue())
-    print(f"mapped {len(rows)} macros to their collars in {output}")
+    print(f"mapped {len(rows)} macros to their collars and places in {options.output}")
 
 
 if __name__ == "__main__":

@@ -113,14 +113,24 @@ proc place_strip_macro {inst x orientation} {
 }
 
 # Completion FIFOs
-# FIFO k stands in the pin-free corner above the east end of u_chank, with
-# its pins turned west toward the partition's record pins and the merger.
+# FIFO k stands near the east end of u_chank, with its pins turned west
+# toward the partition's record pins and the merger. Each FIFO draws about
+# 9 mA, so it is centred between a VDD bump and the VSS bump half a pitch
+# east of it. At the die's east end, 31 um from the nearest VDD bump, FIFO 3
+# dropped 4.8% on VDD. The bumps lie as the integration notes place them,
+# centred on the die with VSS half a pitch east of VDD.
+set bump_count [expr {int(($die_width - $bump_pitch / 2 - $bump_pad) / $bump_pitch) + 1}]
+set first_bump [expr {($die_width - $bump_pitch / 2 - ($bump_count - 1) * $bump_pitch) / 2}]
 set index 0
 foreach name $partitions {
   set fifo [find_macro [format $fifo_macro $index]]
   set fifo_width [expr {[[$fifo getMaster] getWidth] / double($units)}]
   set partition_right [expr {$core_left + $index * ($partition_width + $channel_width) + $partition_width}]
-  place_strip_macro $fifo [expr {$partition_right - $fifo_width}] R0
+  set column [expr {round(($partition_right - $fifo_width / 2 - $first_bump) / $bump_pitch)}]
+  set column [expr {min($column, $bump_count - 1)}]
+  set centre [expr {$first_bump + $column * $bump_pitch + $bump_pitch / 4}]
+  set x [expr {round(($centre - $fifo_width / 2) / 0.054) * 0.054}]
+  place_strip_macro $fifo $x R0
   incr index
 }
 

@@ -45,6 +45,13 @@ add_pdn_stripe -grid strip_macro -layer M5 \
   -spacing [dict get $macro_strap spacing] \
   -pitch [dict get $macro_strap pitch] \
   -offset [dict get $macro_strap offset]
+# As in the partition, M6 straps of the macro grid's own carry each
+# macro's current from the M7 straps to the M5 straps over it.
+add_pdn_stripe -grid strip_macro -layer M6 \
+  -width [dict get $macro_m6_strap width] \
+  -spacing [dict get $macro_m6_strap spacing] \
+  -pitch [dict get $macro_m6_strap pitch] \
+  -offset [dict get $macro_m6_strap offset]
 add_pdn_connect -grid strip_macro -layers {M4 M5}
 add_pdn_connect -grid strip_macro -layers {M5 M6}
 add_pdn_connect -grid strip_macro -layers {M6 M7} -cut_pitch $via67_cut_pitch

@@ -22,6 +22,9 @@ set latency_macro {*u_stats[./]u_latency_ram[./]*}
 set statistics_offset 17.28
 set statistics_gap 19.44
 set pin_clearance 8.1
+# Bump model of the integration notes, for the FIFO macros' places
+set bump_pitch 50.0
+set bump_pad 16.0
 set macro_grid_halo 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -55,7 +58,8 @@ set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.48 pitch 10.8 offset 2.16}
 set m8_strap {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
 set m9_strap {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
-set macro_strap {width 0.312 spacing 0.144 pitch 2.16 offset 0.5}
+set macro_strap {width 0.312 spacing 0.144 pitch 1.08 offset 0.5}
+set macro_m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.5}
 set via67_cut_pitch 0.078
 set via89_cut_pitch 0.114
 

@@ -376,3 +376,12 @@ the valid's fanout went over the partitions' output budget in flat timing
 judge, since sign-off's gate-level runs from random starts stopped on them
 before any reset had come through (``5b3ff58``, ``be83cf2``). The last two
 change no gate.
+
+Three more came from the closure runs. The top's record data register takes
+its data every cycle, since ``rec_valid`` as its enable took 171.0 ps more
+than the half period after ``u_chan2`` in flat timing, and each top unit
+takes the core reset from its own copy of the last reset stage, since the one
+register that drove all of them was the top's worst setup path in signoff-2
+(both ``c7ca4d2``). An aborted BIST run now clears the fail bits that macros
+reported before the abort, as the interface specification requires; the BIST
+mode test on the RTL found them left set.

@@ -250,6 +250,11 @@ module mbist_ctrl (
       if (stop) begin
         pending_q[5:4] <= 2'b00;
       end
+      // An aborted run leaves no fail bit, even for a macro that reported
+      // before the abort.
+      if (finish && aborted_q) begin
+        fail <= 14'd0;
+      end
     end
   end
 

@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include scripts/views.mk
+include tests/bist/rules.mk
 -include model/model.mk
 
 .DELETE_ON_ERROR:

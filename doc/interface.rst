@@ -597,7 +597,41 @@ with no run does nothing, and a write with both bits set is an abort.
 Each wrapper holds its macro as ``u_macro``. The project's simulation models of
 the macros take the plusarg ``+macro_fault=NAME``: a macro whose hierarchical
 name contains NAME (for example ``u_chan2.u_payload_b``) then reads bit 0 of
-every word as 0, so a BIST run must report exactly that macro failing.
+every word as 0, so a BIST run must report exactly that macro failing. NAME is
+matched level by level, each of its parts within one level of the path and in
+order, so it also finds the macros of a netlist whose instances were renamed.
+A comma-separated list faults every macro that any of its names finds.
+
+With ``+macro_fault_kind=KIND`` the selected macros instead carry one faulty
+cell, the one of word ``+macro_fault_addr=A`` and bit ``+macro_fault_bit=B``
+(both 0 when not given). The fault acts on the stored cell, on writes and
+reads alike, so what a March finds depends on its element order and data
+background. The coupling kinds also need ``+macro_fault_aggressor=A2``, the
+word of the aggressor cell, in the same bit B and other than A. An unknown kind
+or a cell outside the macro stops the simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - KIND
+     - Fault of the victim cell
+   * - ``stuck0``, ``stuck1``
+     - always holds and reads 0, or 1
+   * - ``rise``, ``fall``
+     - a write cannot take it from 0 to 1, or from 1 to 0
+   * - ``cfin_up``, ``cfin_down``
+     - inverted by a write that takes the aggressor from 0 to 1, or from 1 to 0
+   * - ``cfid_up0``, ``cfid_up1``
+     - set to 0, or to 1, by a write that takes the aggressor from 0 to 1
+   * - ``cfid_down0``, ``cfid_down1``
+     - set to 0, or to 1, by a write that takes the aggressor from 1 to 0
+
+Every kind is found by March C- with either background. A March whose elements
+all run in one address order misses the idempotent coupling faults whose
+aggressor lies on one side of the victim with the same checkerboard phase
+(for example ``cfid_up0`` with victim word 9 and aggressor word 5 escapes an
+all-ascending March), and a March that never inverts its background misses
+most kinds.
 
 Registers
 ---------

@@ -132,26 +132,43 @@ module bist_gate_tb;
     .rresp(axil_rresp)
   );
 
-  // Fail bits that a +macro_fault name should set, in the order of the
-  // BIST_STATUS table, with the netlist's flattened macro names
+  // Wrapper of each fail bit, in the order of the BIST_STATUS table
+  function automatic string macro_name(int macro);
+    if (macro < 8) begin
+      return $sformatf("u_chan%0d.u_payload_%s", macro / 2, macro % 2 ? "b" : "a");
+    end else if (macro < 12) begin
+      return $sformatf("u_cpl_fifo%0d.u_ram", macro - 8);
+    end
+    return macro == 12 ? "u_stats.u_bytes_ram" : "u_stats.u_latency_ram";
+  endfunction
+
+  // Fail bits that the +macro_fault names should set, from the netlist's
+  // flattened macro names. A comma separates names.
   function automatic logic [13:0] expected_fails();
-    string fault;
+    string faults;
+    string names[$];
     string name;
+    string path;
     logic [13:0] bits = '0;
-    if (!$value$plusargs("macro_fault=%s", fault)) begin
+    if (!$value$plusargs("macro_fault=%s", faults)) begin
       return bits;
     end
-    for (int macro = 0; macro < 14; macro++) begin
-      if (macro < 8) begin
-        name = $sformatf("u_chan%0d.u_payload_%s.g_macro.u_macro", macro / 2, macro % 2 ? "b" : "a");
-      end else if (macro < 12) begin
-        name = $sformatf("u_cpl_fifo%0d.u_ram.g_macro.u_macro", macro - 8);
+    name = "";
+    for (int i = 0; i <= faults.len(); i++) begin
+      if (i == faults.len() || faults.getc(i) == ",") begin
+        names.push_back(name);
+        name = "";
       end else begin
-        name = macro == 12 ? "u_stats.u_bytes_ram.g_macro.u_macro" : "u_stats.u_latency_ram.g_macro.u_macro";
+        name = {name, faults.substr(i, i)};
       end
-      for (int i = 0; i + fault.len() <= name.len(); i++) begin
-        if (name.substr(i, i + fault.len() - 1) == fault) begin
-          bits[macro] = 1'b1;
+    end
+    foreach (names[n]) begin
+      for (int macro = 0; macro < 14; macro++) begin
+        path = {macro_name(macro), ".g_macro.u_macro"};
+        for (int i = 0; names[n].len() > 0 && i + names[n].len() <= path.len(); i++) begin
+          if (path.substr(i, i + names[n].len() - 1) == names[n]) begin
+            bits[macro] = 1'b1;
+          end
         end
       end
     end
@@ -220,6 +237,14 @@ module bist_gate_tb;
       fail("bist", $sformatf("done not seen within %0d cycles", BIST_BOUND));
     end else if (status !== {14'd0, 2'b10, 2'd0, expected}) begin
       fail("bist", $sformatf("BIST_STATUS %08h, expected done with fail bits %04h", status, expected));
+    end
+    for (int macro = 0; macro < 14; macro++) begin
+      $display("macro %0d %s %s %s", macro, macro_name(macro), status[macro] === 1'b1 ? "fail" : status[macro] === 1'b0 ? "pass" : "X",
+               expected[macro] ? "faulty" : "sound");
+      if (status[macro] !== expected[macro]) begin
+        fail("bist", $sformatf("%s %s, but its macro is %s", macro_name(macro), status[macro] === 1'b1 ? "failed" : "did not fail",
+                               expected[macro] ? "faulty" : "sound"));
+      end
     end
     if (^data === 1'bx || data == 0 || data > BIST_BOUND) begin
       fail("bist", $sformatf("BIST_CYCLES %0d, expected 1 to %0d", data, BIST_BOUND));

@@ -356,7 +356,7 @@ collar-map-case: build/trencin_qos/routed/netlist.v build/qos_channel/routed/net
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run signoff/$(level).toml))
 
 OWN_CHECKS := flat-timing scan-sim-trencin_qos bist-gate reset-sim \
-  equiv-route-qos_channel equiv-route-trencin_qos check-views handoff
+  equiv-route-qos_channel equiv-route-trencin_qos check-views bist-faults bist-modes handoff
 
 signoff: final-trencin_qos
 	status=0; \

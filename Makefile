@@ -295,8 +295,8 @@ HANDOFF := build/handoff
 handoff_sdc := func bist shift capture flow scan
 handoff_views_qos_channel := $(ABSTRACT)
 handoff_views_trencin_qos := $(TOP_VIEWS)
-handoff_extra_qos_channel := port_budgets.csv
-handoff_extra_trencin_qos := collar_map.csv
+handoff_extra_qos_channel := port_budgets.csv scan_description.txt
+handoff_extra_trencin_qos := collar_map.csv scan_description.txt
 handoff_files := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(level).gds $(level).v $(level).spef \
   $(notdir $(handoff_views_$(level))) $(handoff_extra_$(level)) $(foreach name,$(handoff_sdc),constraints/$(level)/$(name).sdc)))
 .PHONY: handoff collar-map-case
@@ -315,6 +315,9 @@ $(addprefix $(HANDOFF)/$1/,$(notdir $(handoff_views_$1))): $(HANDOFF)/$1/%: buil
 	cp $$< $$@
 
 $(foreach name,$(handoff_sdc),$(HANDOFF)/$1/constraints/$1/$(name).sdc): $(HANDOFF)/$1/%: % | $(HANDOFF)/$1/constraints/$1/
+	cp $$< $$@
+
+$(HANDOFF)/$1/scan_description.txt: build/$1/scan/description.txt | $(HANDOFF)/$1/
 	cp $$< $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
@@ -428,3 +431,7 @@ flat-timing-case: $(flat_inputs) $(FLAT_CASE) | $(FLAT)/case/
 	grep '^FAIL' $(FLAT)/case/func-SS/report.txt
 	grep -q '^FAIL negative setup slack' $(FLAT)/case/func-SS/report.txt
 	echo "PASS: the flat timing finds negative setup slack with the requests 300 ps late"
+
+# Scan capture through the macros and the scan description, which read the
+# level list above
+include tests/scan/rules.mk

@@ -1,0 +1,311 @@
+#!/usr/bin/env python3
+"""Scan cells around every macro of a routed netlist, for the scan capture testbench.
+
+Usage: capture_table.py LEVEL NETLIST [PARTITION_NETLIST] FOLDER
+"""
+
+import csv
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import scan_netlist as scan  # noqa: E402
+
+FOLD_WIDTH = 16
+MACRO = re.compile(r"^fakeregfile_(\d+)x(\d+)$")
+MACROS = {"qos_channel": 2, "trencin_qos": 14}
+
+
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
+
+
+def tied(netlist, net):
+    source, _ = netlist.source(net)
+    return source is not None and bool(re.search(r"\((TIEHI|TIELO)", source))
+
+
+def fold_inputs(netlist, macro):
+    """Macro inputs in the collar's fold order, with the fold bit each goes to.
+
+    The fold takes {wdata, waddr, raddr, write select, read select}, bit 0
+    first, and XORs input i into bypass bit i mod 16.
+    """
+    depth, width = map(int, MACRO.match(netlist.cells[macro]).groups())
+    address = (depth - 1).bit_length()
+    rows = []
+    for label, pin in (("read_select", "ren_in"), ("write_select", "wen_in")):
+        net, inverted, _ = scan.macro_block(netlist, macro, pin)
+        rows.append({"name": label, "net": net, "probe": escaped(net), "inverted": inverted})
+    for pin, bits in (("raddr_in", address), ("waddr_in", address), ("wdata_in", width)):
+        for bit in range(bits):
+            name = f"{pin}[{bit}]"
+            net = netlist.net(macro, name)
+            if net is None:
+                raise scan.NetlistError(f"{netlist.path}: {macro} has no {name}")
+            rows.append({"name": name, "net": net, "probe": f"{escaped(macro)}.{name}", "inverted": 0})
+    for index, row in enumerate(rows):
+        row["fold"] = index % FOLD_WIDTH
+        row["tied"] = tied(netlist, row["net"])
+    return rows
+
+
+def bypass_flops(netlist, macro):
+    wrapper = macro.split(".g_macro.")[0]
+    found = {}
+    pattern = re.compile(re.escape(wrapper) + r"\.bypass_q\[(\d+)\]\$")
+    for name in netlist.scan_flops():
+        match = pattern.match(name)
+        if match:
+            found[int(match.group(1))] = name
+    if not found:
+        raise scan.NetlistError(f"{netlist.path}: no bypass register for {macro}")
+    return wrapper, found
+
+
+def read_side(netlist, flop):
+    """Flops that capture the bypass bit through the read select and the logic after it."""
+    captured = netlist.fanout_flops([netlist.net(flop, "QN")])
+    outputs = [net for net in reached_outputs(netlist, netlist.net(flop, "QN"))]
+    if outputs:
+        raise scan.NetlistError(f"{netlist.path}: {flop} reaches the output {outputs[0]} without a flop")
+    return captured
+
+
+def reached_outputs(netlist, start):
+    seen = {start}
+    pending = [start]
+    while pending:
+        net = pending.pop()
+        if netlist.is_port(net, "output"):
+            yield net
+        for instance, _ in netlist.loads.get(net, []):
+            if netlist.combinational(instance):
+                for net_out, direction in netlist.pins[instance].values():
+                    if direction == "output" and net_out not in seen:
+                        seen.add(net_out)
+                        pending.append(net_out)
+
+
+def positions(chains, prefix=""):
+    """Chain and position of every scan flop, partition flops under their instance."""
+    where = {}
+    for chain in chains:
+        position = 0
+        for stage in chain.stages:
+            if stage["kind"] == "flop":
+                where[prefix + stage["instance"]] = (chain.index, position)
+                position += 1
+            elif stage["kind"] == "partition":
+                for inner_stage in stage["inner"].stages:
+                    if inner_stage["kind"] == "flop":
+                        where[f"{stage['instance']}/{inner_stage['instance']}"] = (chain.index, position)
+                        position += 1
+    return where
+
+
+def macro_entries(netlist, scope):
+    """Macros of one netlist with their inputs, bypass flops and read sides."""
+    entries = []
+    for macro in sorted(name for name, cell in netlist.cells.items() if MACRO.match(cell)):
+        wrapper, flops = bypass_flops(netlist, macro)
+        inputs = fold_inputs(netlist, macro)
+        feeds = {}
+        for row in inputs:
+            feeds[row["name"]] = sorted(netlist.fanin_flops([row["net"]])[0])
+        bypass = []
+        for bit, flop in sorted(flops.items()):
+            bypass.append({"bit": bit, "flop": flop, "captured": sorted(read_side(netlist, flop))})
+        entries.append({"name": f"{scope}.{wrapper}" if scope else wrapper, "scope": scope, "macro": macro,
+                        "cell": netlist.cells[macro], "inputs": inputs, "feeds": feeds, "bypass": bypass})
+    return entries
+
+
+def flip_groups(units):
+    """Packs bypass bits into flip patterns whose read sides share no flop."""
+    groups = []
+    for unit in sorted(units, key=lambda unit: -len(unit["cone"])):
+        for group in groups:
+            if not (group["cone"] & unit["cone"]) and unit["flop"] not in group["cone"] \
+                    and not (unit["cone"] & group["flops"]):
+                break
+        else:
+            group = {"cone": set(), "flops": set(), "units": []}
+            groups.append(group)
+        group["cone"] |= unit["cone"]
+        group["flops"].add(unit["flop"])
+        group["units"].append(unit)
+        unit["group"] = groups.index(group)
+    return len(groups)
+
+
+def build(level, netlist_path, partition_path):
+    directions = scan.pin_directions()
+    if level == scan.PARTITION:
+        netlist = scan.Netlist(netlist_path, level, directions)
+        chains = scan.trace_chains(netlist)
+        where = positions(chains)
+        entries = macro_entries(netlist, "")
+    else:
+        partition = scan.Netlist(partition_path, scan.PARTITION, directions)
+        netlist = scan.Netlist(netlist_path, level, directions, {scan.PARTITION: partition.ports})
+        chains = scan.trace_chains(netlist, scan.trace_chains(partition))
+        where = positions(chains)
+        entries = macro_entries(netlist, "")
+        inner = macro_entries(partition, "")
+        for instance in sorted(name for name, cell in netlist.cells.items() if cell == scan.PARTITION):
+            for entry in inner:
+                copy = dict(entry, name=f"{instance}.{entry['name']}", scope=instance)
+                copy["bypass"] = [dict(row, flop=f"{instance}/{row['flop']}",
+                                       captured=[f"{instance}/{flop}" for flop in row["captured"]])
+                                  for row in entry["bypass"]]
+                copy["feeds"] = {name: [f"{instance}/{flop}" for flop in flops]
+                                 for name, flops in entry["feeds"].items()}
+                entries.append(copy)
+    if len(entries) != MACROS[level]:
+        raise scan.NetlistError(f"found {len(entries)} macros, expected {MACROS[level]}")
+
+    units = []
+    for index, entry in enumerate(entries):
+        for row in entry["bypass"]:
+            if not row["captured"]:
+                raise scan.NetlistError(f"{entry['name']}: {row['flop']} is captured by no flop")
+            for flop in [row["flop"]] + row["captured"]:
+                if flop not in where:
+                    raise scan.NetlistError(f"{flop} is on no chain")
+            units.append({"macro": index, "bit": row["bit"], "flop": where[row["flop"]],
+                          "cone": {where[flop] for flop in row["captured"]}, "row": row})
+    groups = flip_groups(units)
+
+    # The bench keys its lookups by chain, position and group in one int.
+    if groups > 64 or max(len(chain.stages) for chain in chains) > 65535:
+        raise scan.NetlistError(f"{groups} flip patterns or a chain too long for the bench's keys")
+    return netlist, chains, entries, units, groups, where
+
+
+def write_include(path, level, chains, entries, units, groups):
+    inputs = [(index, row) for index, entry in enumerate(entries) for row in entry["inputs"]]
+    observers = [(number, position) for number, unit in enumerate(units) for position in sorted(unit["cone"])]
+    lengths = [chain.flops for chain in chains]
+
+    def array(values):
+        return "'{" + ",".join(str(value) for value in values) + "}"
+
+    def strings(values):
+        return "'{" + ",".join(f'"{value}"' for value in values) + "}"
+
+    lines = []
+    if level != scan.PARTITION:
+        lines.append("`define SCAN_TOP")
+    lines += [
+        f"localparam int CHAINS = {len(chains)};",
+        f"localparam int LONGEST = {max(lengths)};",
+        f"localparam int LENGTH[CHAINS] = {array(lengths)};",
+        f"localparam int MACROS = {len(entries)};",
+        f"localparam string MACRO_NAME[MACROS] = {strings(entry['name'] for entry in entries)};",
+        f"localparam string MACRO_CELL[MACROS] = {strings(entry['cell'] for entry in entries)};",
+        f"localparam int INPUTS = {len(inputs)};",
+        f"localparam int INPUT_MACRO[INPUTS] = {array(index for index, _ in inputs)};",
+        f"localparam int INPUT_FOLD[INPUTS] = {array(row['fold'] for _, row in inputs)};",
+        f"localparam bit INPUT_INVERTED[INPUTS] = {array(row['inverted'] for _, row in inputs)};",
+        f"localparam bit INPUT_TIED[INPUTS] = {array(int(row['tied']) for _, row in inputs)};",
+        f"localparam string INPUT_NAME[INPUTS] = {strings(row['name'] for _, row in inputs)};",
+        f"localparam int BYPASS = {len(units)};",
+        f"localparam int BYPASS_MACRO[BYPASS] = {array(unit['macro'] for unit in units)};",
+        f"localparam int BYPASS_BIT[BYPASS] = {array(unit['bit'] for unit in units)};",
+        f"localparam int BYPASS_CHAIN[BYPASS] = {array(unit['flop'][0] for unit in units)};",
+        f"localparam int BYPASS_POSITION[BYPASS] = {array(unit['flop'][1] for unit in units)};",
+        f"localparam int BYPASS_GROUP[BYPASS] = {array(unit['group'] for unit in units)};",
+        f"localparam int GROUPS = {groups};",
+        f"localparam int OBSERVERS = {len(observers)};",
+        f"localparam int OBSERVER_BYPASS[OBSERVERS] = {array(number for number, _ in observers)};",
+        f"localparam int OBSERVER_CHAIN[OBSERVERS] = {array(position[0] for _, position in observers)};",
+        f"localparam int OBSERVER_POSITION[OBSERVERS] = {array(position[1] for _, position in observers)};",
+    ]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_instance(path, netlist, entries):
+    """The level under test with every data input on the bench's primary vector."""
+    fixed = {"clk": "clk", "ctrl_clk": "clk", "rst_n": "1'b1", "ctrl_rst_n": "1'b1", "scan_en": "scan_en",
+             "test_mode": "test_mode", "scan_in": "scan_in", "scan_out": "scan_out"}
+    connections = []
+    primary = 0
+    for port, (kind, width) in sorted(netlist.ports.items()):
+        if port in fixed:
+            connections.append(f"  .{port}({fixed[port]})")
+        elif kind == "input":
+            bits = max(width, 1)
+            connections.append(f"  .{port}(primary[{primary + bits - 1}:{primary}])")
+            primary += bits
+    lines = [f"localparam int PRIMARY = {max(primary, 1)};",
+             "logic [PRIMARY-1:0] primary = '0;",
+             "",
+             f"{netlist.module} dut (",
+             ",\n".join(connections),
+             ");",
+             "",
+             "// Macro inputs, read before the capture edge",
+             "wire [INPUTS-1:0] probe;"]
+    inputs = [(index, row) for index, entry in enumerate(entries) for row in entry["inputs"]]
+    for number, (index, row) in enumerate(inputs):
+        scope = f"{entries[index]['scope']}." if entries[index]["scope"] else ""
+        lines.append(f"assign probe[{number}] = dut.{scope}{row['probe']};")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_table(path, source, entries, where):
+    with open(path, "w") as handle:
+        handle.write(f"# generated by scripts/capture_table.py from {source}\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["macro", "cell", "side", "pin_or_bit", "fold_bit", "flop", "chain", "position"])
+        for entry in entries:
+            for row in entry["inputs"]:
+                kind = "input tied" if row["tied"] else "input"
+                flops = entry["feeds"][row["name"]] or [""]
+                for flop in flops:
+                    chain, position = where.get(flop, ("", ""))
+                    writer.writerow([entry["name"], entry["cell"], kind, row["name"], row["fold"], flop, chain, position])
+            for row in entry["bypass"]:
+                chain, position = where[row["flop"]]
+                writer.writerow([entry["name"], entry["cell"], "bypass", f"bypass_q[{row['bit']}]", row["bit"],
+                                 row["flop"], chain, position])
+                for flop in row["captured"]:
+                    chain, position = where[flop]
+                    writer.writerow([entry["name"], entry["cell"], "read", f"bypass_q[{row['bit']}]", row["bit"],
+                                     flop, chain, position])
+
+
+def main():
+    if len(sys.argv) not in (4, 5):
+        sys.exit(__doc__.strip())
+    level, netlist_path = sys.argv[1:3]
+    partition_path = sys.argv[3] if len(sys.argv) == 5 else None
+    folder = sys.argv[-1]
+    if (level == scan.PARTITION) != (partition_path is None) or level not in MACROS:
+        sys.exit(__doc__.strip())
+    try:
+        netlist, chains, entries, units, groups, where = build(level, netlist_path, partition_path)
+    except (scan.NetlistError, OSError) as error:
+        sys.exit(f"capture table: {error}")
+
+    os.makedirs(folder, exist_ok=True)
+    write_include(os.path.join(folder, "capture.svh"), level, chains, entries, units, groups)
+    write_instance(os.path.join(folder, "capture_dut.svh"), netlist, entries)
+    write_table(os.path.join(folder, "table.csv"), netlist_path, entries, where)
+    for entry in entries:
+        present = [row["bit"] for row in entry["bypass"]]
+        missing = [bit for bit in range(FOLD_WIDTH) if bit not in present]
+        captured = {flop for row in entry["bypass"] for flop in row["captured"]}
+        feeding = {flop for flops in entry["feeds"].values() for flop in flops}
+        note = f", bypass bits {missing} absent" if missing else ""
+        print(f"{entry['name']} ({entry['cell']}): {len(entry['inputs'])} inputs from {len(feeding)} scan flops, "
+              f"{len(present)} bypass flops read by {len(captured)} scan flops{note}")
+    print(f"{len(units)} bypass flops in {groups} flip patterns, table in {folder}")
+
+
+if __name__ == "__main__":
+    main()

@@ -13,7 +13,7 @@ qos_channel,excepted_endpoints,0
 qos_channel,exceptions,7
 qos_channel,hold_slack_ns,0.012712
 qos_channel,period_ns,0.833
-qos_channel,power_mw,42.5611
+qos_channel,power_mw,36.6107
 qos_channel,setup_slack_ns,0.038177
 qos_channel,synth_cells,75950
 qos_channel,timed_endpoints,86284

@@ -161,4 +161,43 @@ core.
      - none
      - 0
      - 81,756 um2, 73% (flow)
-
+   * - `closure-1 <closure-1.rst>`__
+     - ``0708185``
+     - qos_channel
+     - GDS
+     - +26.7 (flow)
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 11,588 um2, 62%
+   * - `closure-1 <closure-1.rst>`__
+     - ``0708185``
+     - trencin_qos
+     - GDS
+     - +14.6 (flow)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 73%
+   * - `signoff-3 <signoff-3.rst>`__
+     - ``0d30db6``
+     - qos_channel
+     - GDS, sign-off
+     - +34.9
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 11,588 um2, 62%
+   * - `signoff-3 <signoff-3.rst>`__
+     - ``7eac296``
+     - trencin_qos
+     - GDS, sign-off
+     - +31.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 73%

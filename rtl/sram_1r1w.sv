@@ -45,7 +45,10 @@ module sram_1r1w #(
   logic                   fail_q;
   logic [FOLD_INPUTS-1:0] fold_inputs;
   logic [15:0]            fold;
-  logic [15:0]            bypass_q;
+
+  // Every bypass bit stays, also where the reader leaves some read bits
+  // unused, so that scan capture observes all of the macro's inputs.
+  (* keep *) logic [15:0] bypass_q;
   logic [WIDTH-1:0]       bypass_word;
 
   // background pattern for the BIST address

@@ -73,6 +73,22 @@ def read_side(netlist, flop):
     return captured
 
 
+def read_bits_unused(netlist, macro, bit):
+    """True where the read data bits that the bypass bit stands in for reach only the collar's BIST compare.
+
+    The bypass word repeats bypass_q[i] on every read bit j with j mod 16 = i,
+    so such a bypass bit has no read side because the level reads none of
+    those bits, and the chain alone observes it.
+    """
+    wrapper = macro.split(".g_macro.")[0]
+    _, width = map(int, MACRO.match(netlist.cells[macro]).groups())
+    nets = [netlist.net(macro, f"rdata_out[{index}]") for index in range(bit, width, FOLD_WIDTH)]
+    if None in nets:
+        raise scan.NetlistError(f"{netlist.path}: {macro} lacks read data bits of bypass_q[{bit}]")
+    reached = netlist.fanout_flops(nets)
+    return all(flop.startswith(f"{wrapper}.fail_q") for flop in reached)
+
+
 def reached_outputs(netlist, start):
     seen = {start}
     pending = [start]
@@ -116,7 +132,9 @@ def macro_entries(netlist, scope):
             feeds[row["name"]] = sorted(netlist.fanin_flops([row["net"]])[0])
         bypass = []
         for bit, flop in sorted(flops.items()):
-            bypass.append({"bit": bit, "flop": flop, "captured": sorted(read_side(netlist, flop))})
+            captured = sorted(read_side(netlist, flop))
+            bypass.append({"bit": bit, "flop": flop, "captured": captured,
+                           "unread": not captured and read_bits_unused(netlist, macro, bit)})
         entries.append({"name": f"{scope}.{wrapper}" if scope else wrapper, "scope": scope, "macro": macro,
                         "cell": netlist.cells[macro], "inputs": inputs, "feeds": feeds, "bypass": bypass})
     return entries
@@ -125,7 +143,9 @@ def macro_entries(netlist, scope):
 def flip_groups(units):
     """Packs bypass bits into flip patterns whose read sides share no flop."""
     groups = []
-    for unit in sorted(units, key=lambda unit: -len(unit["cone"])):
+    for unit in units:
+        unit["group"] = -1
+    for unit in sorted((unit for unit in units if not unit["unread"]), key=lambda unit: -len(unit["cone"])):
         for group in groups:
             if not (group["cone"] & unit["cone"]) and unit["flop"] not in group["cone"] \
                     and not (unit["cone"] & group["flops"]):
@@ -169,12 +189,12 @@ def build(level, netlist_path, partition_path):
     units = []
     for index, entry in enumerate(entries):
         for row in entry["bypass"]:
-            if not row["captured"]:
+            if not row["captured"] and not row["unread"]:
                 raise scan.NetlistError(f"{entry['name']}: {row['flop']} is captured by no flop")
             for flop in [row["flop"]] + row["captured"]:
                 if flop not in where:
                     raise scan.NetlistError(f"{flop} is on no chain")
-            units.append({"macro": index, "bit": row["bit"], "flop": where[row["flop"]],
+            units.append({"macro": index, "bit": row["bit"], "flop": where[row["flop"]], "unread": row["unread"],
                           "cone": {where[flop] for flop in row["captured"]}, "row": row})
     groups = flip_groups(units)
 
@@ -217,6 +237,7 @@ def write_include(path, level, chains, entries, units, groups):
         f"localparam int BYPASS_CHAIN[BYPASS] = {array(unit['flop'][0] for unit in units)};",
         f"localparam int BYPASS_POSITION[BYPASS] = {array(unit['flop'][1] for unit in units)};",
         f"localparam int BYPASS_GROUP[BYPASS] = {array(unit['group'] for unit in units)};",
+        f"localparam bit BYPASS_UNREAD[BYPASS] = {array(int(unit['unread']) for unit in units)};",
         f"localparam int GROUPS = {groups};",
         f"localparam int OBSERVERS = {len(observers)};",
         f"localparam int OBSERVER_BYPASS[OBSERVERS] = {array(number for number, _ in observers)};",
@@ -301,7 +322,9 @@ def main():
         missing = [bit for bit in range(FOLD_WIDTH) if bit not in present]
         captured = {flop for row in entry["bypass"] for flop in row["captured"]}
         feeding = {flop for flops in entry["feeds"].values() for flop in flops}
+        unread = [row["bit"] for row in entry["bypass"] if row["unread"]]
         note = f", bypass bits {missing} absent" if missing else ""
+        note += f", bypass bits {unread} with no read side (read bits unused)" if unread else ""
         print(f"{entry['name']} ({entry['cell']}): {len(entry['inputs'])} inputs from {len(feeding)} scan flops, "
               f"{len(present)} bypass flops read by {len(captured)} scan flops{note}")
     print(f"{len(units)} bypass flops in {groups} flip patterns, table in {folder}")

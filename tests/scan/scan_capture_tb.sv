@@ -198,7 +198,7 @@ module scan_capture_tb;
   function automatic int unobserved();
     int count = 0;
     for (int unit = 0; unit < BYPASS; unit++) begin
-      count += !observed[unit];
+      count += !observed[unit] && !BYPASS_UNREAD[unit];
     end
     return count;
   endfunction
@@ -234,6 +234,7 @@ module scan_capture_tb;
       string problems = "";
       string unfolded = "";
       string constant = "";
+      string unread = "";
       string summary;
       int bypass_bits = 0;
       int read_flops = 0;
@@ -261,7 +262,9 @@ module scan_capture_tb;
         if (!(fold_seen[unit][0] && fold_seen[unit][1])) begin
           problems = {problems, $sformatf(" bypass_q[%0d] saw one fold value only;", BYPASS_BIT[unit])};
         end
-        if (!observed[unit]) begin
+        if (BYPASS_UNREAD[unit]) begin
+          unread = {unread, $sformatf(" bypass_q[%0d]", BYPASS_BIT[unit])};
+        end else if (!observed[unit]) begin
           problems = {problems, $sformatf(" bypass_q[%0d] reached no flop of its read side;", BYPASS_BIT[unit])};
         end
       end
@@ -286,6 +289,9 @@ module scan_capture_tb;
       end
       summary = $sformatf("%0d inputs toggled, %0d bypass bits, %0d read-side flop changes, last read side seen bypass_q[%0d] in pattern %0d",
                           toggled, bypass_bits, read_flops, slowest_bit, slowest);
+      if (unread != "") begin
+        summary = {summary, ", no read side (read bits unused) for", unread};
+      end
       if (problems == "") begin
         $display("PASS macro %s (%s): %s", MACRO_NAME[macro], MACRO_CELL[macro], summary);
       end else begin

@@ -324,6 +324,30 @@ Budgets
 Chains are capped at 1,350 to leave 50 flops of the 1,400 limit for late
 changes. If a level passes its flop ceiling, its fields are narrowed first.
 
+Port budgets
+~~~~~~~~~~~~
+
+Each partition port counts from the mean clock arrival at the partition's
+registers, and the partition and the top each get half the period (416.5 ps)
+on the late side. In scan shift and capture the period is 5 ns, and the scan
+ports leave the top and the outside three quarters of it, since the top passes
+them with no register.
+
+On the early side the two trees are built apart, so a top register at a
+partition pin is not clocked at the partition's mean arrival. In flat timing
+of the closure-1 layouts the top's registers at the pins were clocked up to
+28 ps after a partition's mean (``u_chan0`` ``rec_data[13]`` at SS) and close
+to it before (``u_chan3`` ``rst_n`` at FF). With both early budgets at zero,
+these pins missed by 7.7 ps and 0.5 ps. Every partition output leaves a
+register through at least an inverter and an output buffer, and every input
+goes to a register close to its pin, so the early side costs the partition
+little. It therefore holds each output for 20 ps after its mean arrival (an
+output delay of -20 ps, on top of the 8 ps hold uncertainty), and accepts an
+input that changes 10 ps before it (an input delay of -10 ps). The partition's
+sign-off checks both through its constraints, and the flat timing script
+checks the top against the same figures in every mode at SS and FF. The
+hand-off's ``port_budgets.csv`` lists both sides for every mode.
+
 Sizing parameter
 ----------------
 
@@ -385,3 +409,10 @@ register that drove all of them was the top's worst setup path in signoff-2
 (both ``c7ca4d2``). An aborted BIST run now clears the fail bits that macros
 reported before the abort, as the interface specification requires; the BIST
 mode test on the RTL found them left set.
+
+One more came from the scan capture check of the routed partition: synthesis
+removed bits 6 and 15 of ``u_payload_a``'s bypass register, since the
+partition reads none of the read bits that they stand in for, so ten of that
+macro's inputs were not observed in capture. The collar now keeps every bypass
+bit (``(* keep *)`` on the register), and the chains observe those two bits
+directly.

@@ -292,8 +292,9 @@ if {[catch {
     # is its latest arrival at the pin, and an output's is the time that the
     # top needs before the next edge. We leave the setup uncertainty out of
     # the output share, since the partition's own timing charges it there. On
-    # the early side the partition assumes that no input changes before its
-    # mean clock arrival, and that the top lets its outputs change right after.
+    # the early side the partition assumes that no input changes earlier than
+    # 10 ps before its mean clock arrival, and it holds its outputs for 20 ps
+    # after it (its constraints' -min port delays).
     set budget [expr {$period / 2}]
     # The scan ports pass the top with no register, and the partition's
     # scan constraints leave the outside and the top three quarters of the
@@ -301,6 +302,8 @@ if {[catch {
     set scan_budget [expr {$mode in {shift capture} ? 0.75 * $period : $budget}]
     set partition_setup_uncertainty 25
     set partition_hold_uncertainty 8
+    set partition_input_hold 10
+    set partition_output_hold 20
     set crossing {}
     set shares {}
     foreach partition $partitions {
@@ -318,12 +321,12 @@ if {[catch {
           set late [get_property $pin arrival_max]
           set early [get_property $pin arrival_min]
           set share [expr {[timed $late] ? $late - $mean : "-"}]
-          set early_margin [expr {[timed $early] ? $early - $mean : "-"}]
+          set early_margin [expr {[timed $early] ? $early - $mean + $partition_input_hold : "-"}]
         } else {
           set late [get_property $pin required_max]
           set early [get_property $pin required_min]
           set share [expr {[timed $late] ? $period + $mean - $late - $partition_setup_uncertainty : "-"}]
-          set early_margin [expr {[timed $early] ? $mean + $partition_hold_uncertainty - $early : "-"}]
+          set early_margin [expr {[timed $early] ? $mean + $partition_hold_uncertainty + $partition_output_hold - $early : "-"}]
         }
 
         regsub {\[\d+\]$} $port {} base

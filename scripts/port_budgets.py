@@ -48,18 +48,19 @@ def sdc_lines(path):
 
 
 def sdc_budgets(path):
-    """Period and the default -max port delays of one mode's SDC, in ps."""
+    """Period and the default -max and -min port delays of one mode's SDC, in ps."""
     period = None
     delays = {}
     for line in sdc_lines(path):
         clock = re.match(r"^\s*create_clock .*-period\s+([\d.]+)", line)
         if clock:
             period = float(clock.group(1))
-        delay = re.match(r"^\s*set_(input|output)_delay .*-max\s+([\d.]+)\s+\[(all_inputs -no_clocks|all_outputs)\]", line)
+        delay = re.match(r"^\s*set_(input|output)_delay .*-(max|min)\s+(-?[\d.]+)\s+\[(all_inputs -no_clocks|all_outputs)\]", line)
         if delay:
-            delays[delay.group(1)] = float(delay.group(2))
-    if period is None or set(delays) != {"input", "output"}:
-        raise BudgetError(f"{path}: no clock period or no default port delays")
+            delays[(delay.group(1), delay.group(2))] = float(delay.group(3))
+    sides = {(side, bound) for side in ("input", "output") for bound in ("max", "min")}
+    if period is None or set(delays) != sides:
+        raise BudgetError(f"{path}: no clock period or not every default port delay")
     return period, delays
 
 
@@ -86,10 +87,12 @@ def main():
             if abs(period - periods[0]) > 0.01:
                 raise BudgetError(f"{sdc}: period {period} ps, sign-off has {periods[0]:g} ps")
             for side in ("input", "output"):
-                expected = budget[f"{side}_pct"][1] * period / 100
-                if abs(delays[side] - expected) > 0.01:
-                    raise BudgetError(f"{sdc}: {side} delay {delays[side]:g} ps, sign-off's budget is {expected:g} ps")
-            modes.append((mode["name"], period))
+                low, high = (bound * period / 100 for bound in budget[f"{side}_pct"])
+                if abs(delays[side, "max"] - high) > 0.01:
+                    raise BudgetError(f"{sdc}: {side} delay {delays[side, 'max']:g} ps, sign-off's budget is {high:g} ps")
+                if delays[side, "min"] > low:
+                    raise BudgetError(f"{sdc}: {side} -min delay {delays[side, 'min']:g} ps is above sign-off's {low:g} ps")
+            modes.append((mode["name"], period, delays))
 
         clock_ports = {clock["name"] for clock in clocks}
         rows = []
@@ -98,7 +101,8 @@ def main():
                 continue
             low, high = budget[f"{direction}_pct"]
             rows.append([name, direction, width, low, high]
-                        + [f"{high * period / 100:g}" for _, period in modes]
+                        + [f"{delays[direction, 'max']:g}" for _, _, delays in modes]
+                        + [f"{delays[direction, 'min']:g}" for _, _, delays in modes]
                         + [budget["driver"] if direction == "input" else "", budget["load_ff"] if direction == "output" else ""])
     except (BudgetError, OSError, KeyError, tomllib.TOMLDecodeError) as error:
         sys.exit(f"port budgets: {error}")
@@ -108,7 +112,8 @@ def main():
     text.write("# Delays outside the block, counted from the mean clock arrival at its registers\n")
     writer = csv.writer(text, lineterminator="\n")
     writer.writerow(["port", "direction", "width", "min_pct", "max_pct"]
-                    + [f"max_ps_{name}" for name, _ in modes] + ["driver", "load_ff"])
+                    + [f"max_ps_{name}" for name, _, _ in modes] + [f"min_ps_{name}" for name, _, _ in modes]
+                    + ["driver", "load_ff"])
     writer.writerows(rows)
     pathlib.Path(output).write_text(text.getvalue())
     print(f"wrote the budgets of {len(rows)} ports in {len(modes)} modes to {output}")

@@ -21,13 +21,15 @@ set_load 5 [all_outputs]
 
 # Port budgets
 # Every port has half the period on each side, counted from the mean clock
-# arrival at the registers.
+# arrival at the registers. On the early side an input may change 10 ps
+# before that arrival and an output holds 20 ps after it, since the top's
+# port registers are clocked up to about 30 ps away from a partition's mean.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -max 416.5 [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$core -min -10 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 416.5 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+set_output_delay {*}$core -min -20 [all_outputs]
 
 # Test pins, layout only
 # scan_en and test_mode change only while the scan clock runs at 5 ns, and

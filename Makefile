@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include scripts/views.mk
+include scripts/pins.mk
 include tests/bist/rules.mk
 -include model/model.mk
 
@@ -296,7 +297,7 @@ handoff_sdc := func bist shift capture flow scan
 handoff_views_qos_channel := $(ABSTRACT)
 handoff_views_trencin_qos := $(TOP_VIEWS)
 handoff_extra_qos_channel := port_budgets.csv scan_description.txt
-handoff_extra_trencin_qos := collar_map.csv scan_description.txt
+handoff_extra_trencin_qos := collar_map.csv scan_description.txt pin_list.csv
 handoff_files := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(level).gds $(level).v $(level).spef \
   $(notdir $(handoff_views_$(level))) $(handoff_extra_$(level)) $(foreach name,$(handoff_sdc),constraints/$(level)/$(name).sdc)))
 .PHONY: handoff collar-map-case

@@ -1,9 +1,12 @@
 Integration notes
 =================
 
-These notes list what Trencin-QOS assumes of the chip around it. Each
-assumption is also in the constraints or the sign-off configuration, where a
-change to it has to be made as well.
+Trencin-QOS sits between the memory data path, whose request, response,
+command and completion ports run along its north edge, and the chip's clock
+unit, reset logic, control bus and test controller on its west edge. These
+notes give what the block assumes of the chip around it and what the chip
+does to bring it up and test it. Each assumption is also in the constraints
+or the sign-off configuration, where a change to it has to be made as well.
 
 Clocks
 ------
@@ -17,18 +20,91 @@ with this window as extra uncertainty between them: 60 ps more on setup from
 directions in which a late ``ctrl_clk`` hurts. A divider outside that window
 needs new constraints and a new sign-off run.
 
+The clock unit gives the block no phase signal. The block finds the phase
+itself, with a ``clk`` register that samples a ``ctrl_clk`` toggle register, and
+uses each strobe from the AXI4-Lite slave in the one ``clk`` cycle that this
+phase bit marks. There are no synchronizers between the two clocks, so they
+must stay synchronous in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``ctrl_clk``
+   * - traffic and memory BIST
+     - 1.2 GHz (833 ps)
+     - ``clk`` divided by two (1,666 ps), 0 to 60 ps behind it
+   * - scan shift and capture
+     - the scan clock, up to 200 MHz (5 ns)
+     - the scan clock, in phase with ``clk``
+
 In scan shift and capture the clock unit drives both clock ports from the scan
-clock, in phase, at up to 200 MHz.
+clock, so ``ctrl_clk`` is no divided clock there. The shift and capture
+constraints time both ports from that one clock, and scan chain 0 passes from
+``ctrl_clk`` flops to ``clk`` flops through a lockup latch. In capture the
+``ctrl_clk`` registers clock earlier than in traffic, so short crossing paths
+have less hold margin there, and the capture constraints are used for their
+hold repair.
 
 Resets
 ------
 
-``rst_n`` and ``ctrl_rst_n`` are synchronous to ``clk`` and ``ctrl_clk``. The
-chip must hold ``rst_n`` low for at least 16 ``clk`` cycles and ``ctrl_rst_n``
-for at least 8 ``ctrl_clk`` cycles. A core reset is a reset of the whole memory
-subsystem: the data path is reset with it and precharges the DRAM, and any
-completion it still sends for a command from before the reset is dropped and
-counted in ``STATUS.stale``.
+``rst_n`` and ``ctrl_rst_n`` are active low and synchronous to ``clk`` and
+``ctrl_clk``, so the clock unit must keep both clocks running while either is
+low. Each reset is registered at its pin and passes three more reset
+registers, so the logic sees a change four edges after the edge that samples
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it resets
+     - What it leaves
+   * - ``rst_n`` low
+     - 16 ``clk`` cycles
+     - the whole core (ingress, partitions, completion FIFOs, statistics,
+       configuration registers, BIST) and any control access in flight in
+       the core
+     - the slave's handshake state
+   * - ``ctrl_rst_n`` low
+     - 8 ``ctrl_clk`` cycles
+     - the slave's handshake state, and an access in flight, which is
+       cancelled in the core with its response discarded
+     - configuration, traffic and BIST
+
+A core reset is a reset of the whole memory subsystem. The data path is reset
+with it and precharges the DRAM, and any completion that it still sends for a
+command from before the reset is dropped and counted in ``STATUS.stale``.
+
+Traffic stops with a core reset. ``req_ready`` is low from the second ``clk``
+edge after the one that first samples ``rst_n`` low, and requests taken at
+those two edges are discarded without a response. ``req_ready`` rises 64 to
+96 cycles after ``rst_n`` rises, once the statistics memories are cleared.
+Only requests accepted after the reset get responses. Until the core is out of
+reset the slave answers every access with SLVERR and read data zero.
+
+A control reset leaves traffic running. During it ``axil_awready``,
+``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low. A
+handshake in its first two ``ctrl_clk`` edges is discarded, and a write that it
+cancels may or may not take effect. An access started on the first
+``ctrl_clk`` edge after ``ctrl_rst_n`` rises is served normally.
+
+The block is defined under either reset alone, so the two may be released in
+either order. We bring it up as follows:
+
+#. Start both clocks and hold ``rst_n`` and ``ctrl_rst_n`` low for at least
+   their minimum lengths, with the data path in reset too.
+#. Release both resets.
+#. Read ``STATUS`` (0x0010) until a read returns OKAY with ``core_ready``
+   (bit 9) set. Before that the core is in reset (SLVERR) or still clearing
+   its statistics (``clearing``, bit 8).
+#. Program the decoder ranges and queue shares, then start traffic. A
+   configuration write takes effect in the core within 8 cycles of its write
+   response, and a request of an LD whose ranges are not yet programmed is a
+   decoder miss with an error response.
 
 Data path
 ---------
@@ -38,15 +114,241 @@ the RD command until the response that names them has been taken on
 ``rsp_*``. It sends exactly one completion for every RD and WR, on the
 completion port of that channel, and may send them in any order.
 
+North-edge pins
+---------------
+
+Every port to the data path is on the north edge, in the order of the
+interface specification: the request, the response, and then for each channel
+from 0 to 3 its command and its completion. The request and response pins
+spread over the west 60% of the edge, on average 2.6 um apart, and the
+channels' pins are packed into the east two-fifths, on average 0.9 um apart.
+Each bus runs from its highest bit in the west to bit 0 in the east, with its
+valid pin (and ready pin) just west of it. Every pin is a 24 nm wide M5 shape
+on the die's edge.
+
+.. list-table:: North-edge pins of the routed top, west to east, centre x of the first and last pin
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - From x (um)
+     - To x (um)
+   * - ``req_valid``, ``req_ready``, ``req_data[79:0]``
+     - 82
+     - 3.084
+     - 215.724
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_data[39:0]``
+     - 42
+     - 218.364
+     - 326.364
+   * - ``cmd0_valid``, ``cmd0_data[47:0]``
+     - 49
+     - 327.756
+     - 371.148
+   * - ``cpl0_valid``, ``cpl0_data[9:0]``
+     - 11
+     - 372.060
+     - 381.132
+   * - ``cmd1_valid``, ``cmd1_data[47:0]``
+     - 49
+     - 381.996
+     - 425.436
+   * - ``cpl1_valid``, ``cpl1_data[9:0]``
+     - 11
+     - 426.348
+     - 435.372
+   * - ``cmd2_valid``, ``cmd2_data[47:0]``
+     - 49
+     - 436.284
+     - 479.676
+   * - ``cpl2_valid``, ``cpl2_data[9:0]``
+     - 11
+     - 480.588
+     - 489.612
+   * - ``cmd3_valid``, ``cmd3_data[47:0]``
+     - 49
+     - 490.524
+     - 533.964
+   * - ``cpl3_valid``, ``cpl3_data[9:0]``
+     - 11
+     - 534.828
+     - 543.900
+
+The figures are those of the routed top that the current hand-off was written
+from. The full list with coordinates is ``pin_list.csv`` in the top's hand-off.
+``make pin-list`` writes it from the routed top's DEF with
+``scripts/pin_list.py``: every signal pin with its edge, direction, layer,
+centre and width along the edge, first the 364 north-edge pins from west to
+east and then the 192 west-edge pins (AXI4-Lite, clocks, resets, scan and
+test, on M4) from south to north. The supply pins ``VDD`` and ``VSS`` are M9
+straps over the whole die, so the file only names them in its header. The
+script stops with an error, and writes nothing, on a DEF whose pins it cannot
+read fully, on a pin without a placement and when no pin is on the north
+edge. ``make pin-list-case`` removes the placement of ``req_valid`` in a copy of
+the DEF and passes only if the script then fails on that pin.
+
+Memory BIST
+-----------
+
+The chip runs the BIST of all 14 macros over the AXI4-Lite port with these
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0004
+     - ``BIST_CTRL``
+     - WO, reads as zero
+     - bit 0 ``start``, bit 1 ``abort``, each acting when written as 1
+   * - 0x0008
+     - ``BIST_STATUS``
+     - RO
+     - bits 13:0 ``fail``, bit 16 ``busy``, bit 17 ``done``
+   * - 0x000C
+     - ``BIST_CYCLES``
+     - RO
+     - bits 15:0, cycles from ``start`` to ``done``, saturating at 65,535
+   * - 0x0010
+     - ``STATUS``
+     - RO, W1C
+     - bit 8 ``clearing``, bit 9 ``core_ready``
+
+A run goes as follows:
+
+#. Write 1 to ``BIST_CTRL``. ``req_ready`` falls at once, ``busy`` rises, and
+   requests already accepted complete normally.
+#. Read ``BIST_STATUS`` until ``done`` is set. The March starts only when the
+   ingress, every slot and every completion FIFO are empty, and this drain
+   waits for responses to be taken, so the data path must keep ``rsp_ready``
+   high and the poll needs a time-out of its own. With nothing to drain a
+   run takes at most 2,750 cycles. Request commands stop during the March,
+   but refresh commands go on.
+#. Read ``fail``. Each bit set names a macro that failed March C- (table
+   below), and ``BIST_CYCLES`` gives the run's length, drain included.
+#. Read ``STATUS`` until ``core_ready`` is set. The statistics memories are
+   cleared after every run, and ``req_ready`` rises when the clear ends.
+   Counter reads return zero from the start until then.
+
+For example, ``BIST_STATUS`` reading 0x0002_0020 is ``done`` with fail bit 5,
+so the payload B macro of ``u_chan2`` failed.
+
+Writing 2 to ``BIST_CTRL`` aborts a run, and so does a write with both bits
+set or a core reset. An aborted run leaves ``done`` and ``fail`` at zero and
+``BIST_CYCLES`` unchanged, and is followed by the same clear. A start written
+during a run or its clear is ignored, and an abort with no run does nothing.
+
+.. list-table:: Fail bits of ``BIST_STATUS`` and their macros (from ``collar_map.csv``)
+   :header-rows: 1
+
+   * - Bits
+     - Wrapper instances
+     - Macro
+     - BIST link
+   * - 0, 1
+     - ``u_chan0/u_payload_a``, ``u_chan0/u_payload_b``
+     - ``fakeregfile_128x64``
+     - serial link of ``u_chan0`` (``mbist_in``, ``mbist_out``)
+   * - 2, 3
+     - ``u_chan1/u_payload_a``, ``u_chan1/u_payload_b``
+     - ``fakeregfile_128x64``
+     - serial link of ``u_chan1``
+   * - 4, 5
+     - ``u_chan2/u_payload_a``, ``u_chan2/u_payload_b``
+     - ``fakeregfile_128x64``
+     - serial link of ``u_chan2``
+   * - 6, 7
+     - ``u_chan3/u_payload_a``, ``u_chan3/u_payload_b``
+     - ``fakeregfile_128x64``
+     - serial link of ``u_chan3``
+   * - 8 to 11
+     - ``u_cpl_fifo0.u_ram`` to ``u_cpl_fifo3.u_ram``
+     - ``fakeregfile_32x46``
+     - direct
+   * - 12
+     - ``u_stats.u_bytes_ram``
+     - ``fakeregfile_64x64``
+     - direct
+   * - 13
+     - ``u_stats.u_latency_ram``
+     - ``fakeregfile_64x64``
+     - direct
+
+In the routed netlists each wrapper holds its macro as ``g_macro.u_macro``
+(for example ``u_chan2/u_payload_b.g_macro.u_macro``). The map in the hand-off
+also gives each macro's collar fail flop and its place on the die.
+
+Scan and test modes
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+   * - traffic and memory BIST
+     - 0
+     - 0
+   * - scan shift
+     - 1
+     - 1
+   * - scan capture
+     - 0
+     - 1
+
+With ``test_mode`` high every clock gate is open through its test enable,
+every macro is blocked, and a macro's read data comes from its collar's 16-bit
+bypass register. With ``scan_en`` high the chains shift. Each scan output
+passes an AND with ``scan_en``, so it is low outside shift.
+
+The hand-off holds a scan description of each level
+(``scan_description.txt``), written from its routed netlists by
+``scripts/scan_description.py``. It gives the values above with the number of
+pins that each signal reaches, the clocks, and for every chain its scan input
+and output, its length in scan flops (its shift cycles), whether it inverts,
+its lockup latches and the clock domains from ``scan_in``, then a list of the
+lockup latches. An inverting chain gives out the
+complement of what went in. The chains of the layouts of run signoff-3, as
+their descriptions read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains at the top
+     - Logic
+     - Flops in each chain
+     - Inverting
+     - Lockup latches
+   * - 0 to 3
+     - the top's own, 4,567 scan flops
+     - 1,142, 1,142, 1,142, 1,141
+     - 3
+     - one in chain 0 after flop 112, from ``ctrl_clk`` to ``clk``, open
+       while ``ctrl_clk`` is low
+   * - 8k+4 to 8k+11
+     - chains 0 to 7 of ``u_chank``, 10,602 scan flops a copy
+     - 1,326 in the first two, 1,325 in the others
+     - the last six of each copy
+     - none
+
+The top has 36 chains with 46,975 scan flops in all, so a full load takes
+1,326 shift cycles, 6.63 us at 200 MHz. ``test_mode`` reaches 96 clock-gate test
+enables and the six top macros at the top, and 128 clock-gate test enables and
+the two payload macros in each partition.
+
 Power
 -----
 
 The IR-drop analysis assumes one VDD and one VSS bump every 50 um over the die,
 each fed over its 16 um pad on the M9 straps, and at least 3 mW in each macro.
-The macros' models draw 6.6 mW each on the power workload, so each macro is
-loaded with its model's own power and nothing is added. The 2% static drop is
-shared as 0.5% inside a partition and 1.5% from the bumps to the partition
-pins. All IR figures rest on the macros' models and are estimates.
+The macros' models draw 6.6 mW each on the power workload (run signoff-3),
+so each macro is loaded with its model's own power and nothing is added. The
+2% static drop is shared as 0.5% inside a partition and 1.5% from the bumps to
+the partition pins. All IR figures rest on the macros' models and are estimates.
 
 The bumps of each rail form a grid of 50 um in both directions, centred on
 the die. Both rails share the bump rows, and each VSS bump sits 25 um east of
@@ -59,9 +361,98 @@ and a new IR run.
 
 The bump grid leaves the last 36 um at the east end without a VDD bump and the
 first 35 um at the west end without a VSS bump. The top places each completion
-FIFO 12.5 um from a VDD bump and from a VSS bump, and the standard cells at
-both ends of the strip drop the most (see the README for the figures of the
-last sign-off run).
+FIFO 12.5 um from a VDD bump and from a VSS bump.
+
+.. list-table:: Static IR drop in run signoff-3, estimates
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+     - Worst drop
+   * - ``qos_channel``
+     - 0.32%
+     - 0.35%
+     - 0.5%
+     - a clock buffer (VDD), the clock buffer of ``u_payload_b`` (VSS)
+   * - ``trencin_qos``
+     - 1.48%
+     - 1.17%
+     - 1.5%
+     - the macro of ``u_cpl_fifo2`` (VDD), the clock buffer of
+       ``u_stats.u_bytes_ram`` at the west end (VSS)
+
+The top's VDD drop leaves 0.02 points of its share, so any change to the
+bumps or to the macros' power needs a new IR run.
+
+Hand-off
+--------
+
+``make handoff`` writes ``build/handoff/`` with a folder for each level. The
+SDCs keep their ``constraints/LEVEL/`` folder, so that their source lines hold
+from the level's folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Level
+     - Contents
+   * - ``LEVEL.gds``
+     - both
+     - the layout, with empty macro cells, since the kit has no macro layout
+   * - ``LEVEL.v``
+     - both
+     - the routed and repaired netlist, the top's with ``qos_channel`` as a cell
+   * - ``LEVEL.spef``
+     - both
+     - the parasitics of the final layout
+   * - ``LEVEL.lef``
+     - both
+     - the abstract
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - both
+     - the timing views, one session a corner (see Partition timing views)
+   * - ``constraints/LEVEL/func.sdc``
+     - both
+     - traffic
+   * - ``constraints/LEVEL/bist.sdc``
+     - both
+     - memory BIST
+   * - ``constraints/LEVEL/shift.sdc``
+     - both
+     - scan shift
+   * - ``constraints/LEVEL/capture.sdc``
+     - both
+     - scan capture
+   * - ``constraints/LEVEL/flow.sdc``
+     - both
+     - the at-speed clocks, derates, drivers and port budgets, sourced by
+       ``func.sdc`` and ``bist.sdc``
+   * - ``constraints/LEVEL/scan.sdc``
+     - both
+     - the scan clocks and budgets, sourced by ``shift.sdc`` and
+       ``capture.sdc``
+   * - ``scan_description.txt``
+     - both
+     - the scan chains (see Scan and test modes)
+   * - ``port_budgets.csv``
+     - ``qos_channel``
+     - the delay budget outside the partition of every port in each mode,
+       with its driver or load
+   * - ``collar_map.csv``
+     - ``trencin_qos``
+     - each macro's BIST status bit, collar, link and place
+   * - ``pin_list.csv``
+     - ``trencin_qos``
+     - the signal pins by edge with their coordinates (see North-edge pins)
+
+``index.txt`` in ``build/handoff/`` itself gives the sha256 of every file and
+the commit of the tree that wrote it, marked ``modified`` when that tree had
+uncommitted changes. The ``flow.sdc`` and ``scan.sdc`` of each level source
+``/opt/signoff/sdc.tcl`` for their port budgets, and that file is not part of
+the hand-off.
 
 Partition timing views
 ----------------------

@@ -416,3 +416,12 @@ partition reads none of the read bits that they stand in for, so ten of that
 macro's inputs were not observed in capture. The collar now keeps every bypass
 bit (``(* keep *)`` on the register), and the chains observe those two bits
 directly.
+
+The last came from a weighted-share probe of the bench: with three queues of
+``ALLOC`` 1, 2 and 4 kept backlogged in the partition, the served split came
+out far from the quanta (57, 51 and 92 of 200 commands against 29, 57 and
+114). While no eligible queue had a positive deficit, the queue choice stayed
+on the queue just served and added each quantum once per pick, so with quanta
+well below the 16 that a column command costs, most picks went to whichever
+queue was current. The choice now adds every quantum times the smallest power
+of two that makes a queue of the class positive, and serves only such queues.

@@ -362,10 +362,13 @@ $(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run signoff/$(level
 OWN_CHECKS := flat-timing scan-sim-trencin_qos scan-capture-qos_channel bist-gate reset-sim \
   equiv-route-qos_channel equiv-route-trencin_qos check-views bist-faults bist-modes handoff
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
+SIGNOFF_FLAGS ?=
+
 signoff: final-trencin_qos
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || status=1; \
+	  signoff run $(SIGNOFF_FLAGS) signoff/$$level.toml || status=1; \
 	  python3 scripts/check_targets.py $$level || status=1; \
 	  python3 scripts/check_flow.py $$level || status=1; \
 	done; \

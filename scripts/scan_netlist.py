@@ -15,7 +15,7 @@ PIN = re.compile(r"\.(\w+)\(\s*(\{[^{}]*\}|[^()]*?)\s*\)")
 SCAN_FLOP = re.compile(r"^SDF(H|L)x\d+_ASAP7_75t_")
 LATCH = re.compile(r"^DLLx\d+_ASAP7_75t_|^DHLx\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_")
 TIE = re.compile(r"^TIE(HI|LO)\w*_ASAP7_75t_")
 

@@ -360,7 +360,7 @@ collar-map-case: build/trencin_qos/routed/netlist.v build/qos_channel/routed/net
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run signoff/$(level).toml))
 
 OWN_CHECKS := flat-timing scan-sim-trencin_qos scan-capture-qos_channel bist-gate reset-sim \
-  equiv-route-qos_channel equiv-route-trencin_qos check-views bist-faults bist-modes handoff
+  equiv-route-qos_channel equiv-route-trencin_qos check-views bist-faults bist-modes handoff queue-share
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
@@ -379,6 +379,9 @@ signoff: final-trencin_qos
 
 bench:
 	tb/run_bench.sh
+
+queue-share:
+	tb/run_share.sh
 
 bench-four-state:
 	SIM=four-state tb/run_bench.sh

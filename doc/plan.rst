@@ -417,11 +417,9 @@ macro's inputs were not observed in capture. The collar now keeps every bypass
 bit (``(* keep *)`` on the register), and the chains observe those two bits
 directly.
 
-The last came from a weighted-share probe of the bench: with three queues of
-``ALLOC`` 1, 2 and 4 kept backlogged in the partition, the served split came
-out far from the quanta (57, 51 and 92 of 200 commands against 29, 57 and
-114). While no eligible queue had a positive deficit, the queue choice stayed
-on the queue just served and added each quantum once per pick, so with quanta
-well below the 16 that a column command costs, most picks went to whichever
-queue was current. The choice now adds every quantum times the smallest power
-of two that makes a queue of the class positive, and serves only such queues.
+A revision of the queue choice (commit ``90b3c41``), made after the bench's
+share run found the split far from the quanta, was reverted in ``cfe30b6``.
+It served only queues with a positive deficit, but the share run still failed
+on one subchannel, and the partition's die grew to 20,015 um2 against the
+locked 19,500 um2 because the floorplan follows the cell area (run
+closure-2). The share run stays listed as open.

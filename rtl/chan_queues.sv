@@ -1,10 +1,9 @@
 // Queue choice of both subchannels by deficit round robin over the 32 queues.
 // In a subchannel's eligibility cycle we choose, from the queues that had an
 // eligible slot in its recent eligibility, the next one at or after the
-// previous choice whose deficit is positive, uncapped queues first and capped
-// ones only when no uncapped queue is eligible. When no queue of that class is
-// positive, every queue adds its quantum times the smallest power of two that
-// makes one of them positive, and the choice goes to the next of those. Each
+// previous choice: first among uncapped queues with a positive deficit, then
+// uncapped ones, then capped ones in the same two steps. When the first set of
+// a class is empty every queue of that subchannel adds its quantum. Each
 // column command costs its queue QUEUE_COST. The choice serves the next
 // eligibility of that subchannel, so a deficit may run below zero by a few
 // commands.
@@ -60,76 +59,59 @@ module chan_queues
   assign capped = cap_q;
 
   // choice for the subchannel in phase
-  // ready[0] marks the positive deficits, and ready[k] those that turn
-  // positive when the quantum is added 2 ** (k - 1) times. Ten steps reach
-  // from the deficit floor with a quantum of one.
-  localparam int STEPS = 11;
-  localparam int GROWN_BITS = QUANTUM_BITS + STEPS - 2;
-
-  logic [NUM_QUEUES-1:0] ready [STEPS];
-  logic [NUM_QUEUES-1:0] uncapped_eligible;
-  logic [NUM_QUEUES-1:0] capped_eligible;
-  logic [NUM_QUEUES-1:0] class_eligible;
-  logic [STEPS-1:0]      hits;
-  logic [STEPS-1:0]      step;
-  logic [NUM_QUEUES-1:0] candidates;
+  logic [NUM_QUEUES-1:0] positive;
+  logic [NUM_QUEUES-1:0] candidates [4];
   logic [NUM_QUEUES-1:0] at_or_after;
-  logic [5:0]            found;
-  logic                  found_any;
+  logic [4:0]            found [4];
+  logic [3:0]            found_any;
   logic                  next_valid;
   logic [4:0]            next_choice;
   logic                  replenish;
-  logic [3:0]            replenish_shift;
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      logic [DEFICIT_BITS:0] shortfall;
-      shortfall = -{current_deficit_q[q][DEFICIT_BITS-1], current_deficit_q[q]};
-      ready[0][q] = current_deficit_q[q] > 0;
-      for (int k = 1; k < STEPS; k++) begin
-        logic [GROWN_BITS-1:0] grown;
-        grown = GROWN_BITS'(quantum_q[q]) << (k - 1);
-        ready[k][q] = ready[0][q] || grown > GROWN_BITS'(shortfall);
-      end
+      positive[q] = current_deficit_q[q] > 0;
       at_or_after[q] = 5'(q) >= current_choice_q;
     end
   end
 
-  assign uncapped_eligible = eligible_queues & ~cap_q;
-  assign capped_eligible = eligible_queues & cap_q;
-  assign class_eligible = (uncapped_eligible != '0) ? uncapped_eligible : capped_eligible;
+  assign candidates[0] = eligible_queues & ~cap_q & positive;
+  assign candidates[1] = eligible_queues & ~cap_q;
+  assign candidates[2] = eligible_queues & cap_q & positive;
+  assign candidates[3] = eligible_queues & cap_q;
 
-  // Smallest step at which a queue of the class is ready. With no step a
-  // queue of quantum zero stays at the floor, and the class as a whole
-  // competes after the largest step.
-  always_comb begin
-    for (int k = 0; k < STEPS; k++) begin
-      hits[k] = (class_eligible & ready[k]) != '0;
-    end
-    step = hits & ~(hits - 1'b1);
-    candidates = class_eligible;
-    replenish = class_eligible != '0;
-    replenish_shift = 4'(STEPS - 2);
-    for (int k = 0; k < STEPS; k++) begin
-      if (step[k]) begin
-        candidates = class_eligible & ready[k];
-        replenish = k != 0;
-        replenish_shift = (k == 0) ? 4'd0 : 4'(k - 1);
-      end
-    end
+  for (genvar k = 0; k < 4; k++) begin : g_round
+    logic [5:0] index;
+
+    chan_find_first #(
+      .WIDTH(2 * NUM_QUEUES)
+    ) u_first (
+      .request({candidates[k], candidates[k] & at_or_after}),
+      .onehot(),
+      .index(index),
+      .any(found_any[k])
+    );
+
+    assign found[k] = index[4:0];
   end
 
-  chan_find_first #(
-    .WIDTH(2 * NUM_QUEUES)
-  ) u_first (
-    .request({candidates, candidates & at_or_after}),
-    .onehot(),
-    .index(found),
-    .any(found_any)
-  );
-
-  assign next_valid = found_any;
-  assign next_choice = found[4:0];
+  always_comb begin
+    next_valid = 1'b1;
+    replenish = 1'b0;
+    next_choice = found[3];
+    if (found_any[0]) begin
+      next_choice = found[0];
+    end else if (found_any[1]) begin
+      next_choice = found[1];
+      replenish = 1'b1;
+    end else if (found_any[2]) begin
+      next_choice = found[2];
+    end else if (found_any[3]) begin
+      replenish = 1'b1;
+    end else begin
+      next_valid = 1'b0;
+    end
+  end
 
   // The choice serves this subchannel's next eligibility, when it is the
   // current one again, and the slots read it from there.
@@ -155,16 +137,13 @@ module chan_queues
   assign choice = current_choice_q;
 
   // the quantum is added one edge after the choice that calls for it
-  logic       replenish_q;
-  logic [3:0] replenish_shift_q;
+  logic replenish_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replenish_q <= 1'b0;
-      replenish_shift_q <= '0;
     end else begin
       replenish_q <= replenish;
-      replenish_shift_q <= replenish_shift;
     end
   end
 
@@ -172,24 +151,22 @@ module chan_queues
   // the event register, and the other one is replenished on the edge after
   // its choice.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
-    localparam int SUM_BITS = GROWN_BITS + 2;
-
     logic signed [DEFICIT_BITS:0] current;
-    logic signed [SUM_BITS-1:0]   other;
+    logic signed [DEFICIT_BITS:0] other;
     logic signed [DEFICIT_BITS:0] charged;
-    logic signed [SUM_BITS-1:0]   added;
+    logic signed [DEFICIT_BITS:0] added;
 
     assign current = {current_deficit_q[q][DEFICIT_BITS-1], current_deficit_q[q]};
-    assign other = SUM_BITS'(other_deficit_q[q]);
+    assign other = {other_deficit_q[q][DEFICIT_BITS-1], other_deficit_q[q]};
     assign charged = (charge && charge_queue == 5'(q)) ? current - $signed((DEFICIT_BITS + 1)'(QUEUE_COST)) : current;
-    assign added = replenish_q ? other + $signed(SUM_BITS'(quantum_q[q]) << replenish_shift_q) : other;
+    assign added = replenish_q ? other + $signed({2'b00, quantum_q[q]}) : other;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         current_deficit_q[q] <= '0;
         other_deficit_q[q] <= '0;
       end else begin
-        current_deficit_q[q] <= (added > $signed(SUM_BITS'(DEFICIT_MAX))) ? DEFICIT_BITS'(DEFICIT_MAX)
+        current_deficit_q[q] <= (added > $signed((DEFICIT_BITS + 1)'(DEFICIT_MAX))) ? DEFICIT_BITS'(DEFICIT_MAX)
                                 : added[DEFICIT_BITS-1:0];
         other_deficit_q[q] <= (charged < $signed((DEFICIT_BITS + 1)'(DEFICIT_MIN))) ? DEFICIT_BITS'(DEFICIT_MIN)
                               : charged[DEFICIT_BITS-1:0];

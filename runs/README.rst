@@ -201,3 +201,43 @@ core.
      - 0
      - 0
      - 73%
+   * - `closure-2 <closure-2.rst>`__
+     - ``44ac8ad``
+     - qos_channel
+     - GDS
+     - +21.7 (flow)
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 11,605 um2, 62%
+   * - `closure-2 <closure-2.rst>`__
+     - ``44ac8ad``
+     - trencin_qos
+     - GDS
+     - +3.8 (flow)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 73%
+   * - `signoff-4 <signoff-4.rst>`__
+     - ``21c0d59``
+     - qos_channel
+     - GDS, sign-off
+     - +28.3
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 11,605 um2, 62%
+   * - `signoff-4 <signoff-4.rst>`__
+     - ``21c0d59``
+     - trencin_qos
+     - GDS, sign-off
+     - +21.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 73%

@@ -5,10 +5,10 @@ The plan was reviewed from the requirements and the plan alone before any
 design work, and again later from the same documents. Each row below is a
 fault that was shown with a failing case. The plan and the interface
 specification carry the fix, and the last column names the test or run that
-must show it. The column "Status" says what has run so far: the bench at
-commit ``12bd513``, the models of ``make model``, and the sign-off, flat
-timing and gate-level runs recorded in ``runs/``. "open" means the test or run
-has not passed yet.
+must show it. The column "Status" gives the result in release run signoff-4
+(one ``make signoff`` of a clean checkout of the release commit) unless it
+names another run, and the models of ``make model``. "open" means the test or
+run has not passed.
 
 First review
 ------------
@@ -97,9 +97,9 @@ First review
        as uncertainty, since a source latency also charged it to paths
        within ``ctrl_clk`` (flat hold there fell to -50.7 ps at FF).
      - Sign-off and flat timing of the crossing paths at both corners.
-     - flat timing at SS and FF (layouts of ``cfbbde4``): crossing paths
-       +1.0 ps setup and +26.0 ps hold, with the window charged as
-       uncertainty and, as a check, as a 0 to 60 ps source latency
+     - flat timing at SS and FF: crossing paths +3.8 ps setup (SS) and
+       +16.4 ps hold (FF), with the window charged as uncertainty and, as a
+       check, as a 0 to 60 ps source latency
    * - R9
      - The plan's top flop count left out its own port, transport and collar
        registers, so the top did not fit four chains.
@@ -107,7 +107,7 @@ First review
      - Recount, 16-bit collar bypasses, configuration in the core domain,
        ceiling of 4 x 1,350, one lockup latch where a chain changes clock.
      - Flop counts at each synthesis; scan shift simulation.
-     - 10,601 and 4,536 flops after synthesis; shift simulation passes all
+     - 10,604 and 4,567 flops after synthesis; shift simulation passes all
        36 chains of the routed netlists
    * - R10
      - One feed point per bump at a 50 um pitch measured 2.7% of drop at
@@ -116,10 +116,10 @@ First review
      - Each bump fed over its 16 um pad, clock gating, power estimated
        before the split is confirmed.
      - Sign-off's IR check at both levels.
-     - open: 0.88% in the partition and 7.0% at the top's east FIFO macro
-       (run signoff-2; 11.8% before the top's mesh was made denser),
-       standard cells about 0.35% and 1.5%; power 238.5 mW on the workload
-       at TT (2.1 W/mm2), over the plan's estimate of 100 to 150 mW
+     - passes: 0.46% / 0.47% in the partition, 1.49% / 1.18% at the top
+       (VDD / VSS), with each macro at its model's own 6.6 mW; top power
+       194.2 mW on the workload at TT (1.7 W/mm2), over the plan's estimate
+       of 100 to 150 mW, nearly all of it in the macros' models
    * - R11
      - LD 3's row hits keep bank 5 busy and restart tRTP before LD 7's
        precharge, so LD 7's older read never becomes eligible.
@@ -182,15 +182,14 @@ First review
      - minor
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
      - Shift-mode hold in sign-off at the fast corner.
-     - sign-off shift hold at FF: partition +12.8 ps, top slack passes in
-       every mode (run signoff-1)
+     - sign-off shift hold at FF: partition +12.5 ps, top +8.9 ps
    * - R19
      - The test bypass select in series after the macro's read data was not
        counted in the read-path budget.
      - minor
      - About 25 ps counted in the read-path budget.
      - Placed and signed-off setup on the payload read paths.
-     - partition sign-off setup +38.2 ps at SS (run signoff-2)
+     - partition sign-off setup +28.3 ps at SS
 
 Second review
 -------------
@@ -266,8 +265,8 @@ Second review
        ``test_mode`` 1) joins hold repair and the flat timing script at both
        corners.
      - Flat timing in the capture view at the fast corner.
-     - sign-off capture hold at FF: partition +12.8 ps, top passes; flat
-       timing in capture at FF +9.3 ps
+     - sign-off capture hold at FF: partition +12.5 ps, top +8.9 ps; flat
+       timing in capture at FF +9.2 ps
 
 Changes after review
 --------------------
@@ -373,8 +372,8 @@ were reviewed again from the requirements and those two documents.
      - The window is 0 to 60 ps in the specification, constraints and
        integration notes.
      - Sign-off hold on the crossing paths at the fast corner.
-     - sign-off hold at FF passes at the top (run signoff-1); flat timing
-       +26.0 ps on the crossing paths
+     - sign-off hold at FF passes at the top (+8.9 ps worst); flat timing
+       +16.4 ps hold on the crossing paths at FF
 
 The same review asked the specification to settle several outcomes: the class
 and subchannel of a miss, which responses a counter read includes, counter

@@ -417,9 +417,29 @@ macro's inputs were not observed in capture. The collar now keeps every bypass
 bit (``(* keep *)`` on the register), and the chains observe those two bits
 directly.
 
-A revision of the queue choice (commit ``90b3c41``), made after the bench's
-share run found the split far from the quanta, was reverted in ``cfe30b6``.
-It served only queues with a positive deficit, but the share run still failed
-on one subchannel, and the partition's die grew to 20,015 um2 against the
-locked 19,500 um2 because the floorplan follows the cell area (run
-closure-2). The share run stays listed as open.
+A first revision of the queue choice (commit ``90b3c41``), made after the
+bench's share run found the split far from the quanta, was reverted in
+``21c0d59``. It served only queues with a positive deficit, but the share run
+still failed on one subchannel, and the partition's die grew to 20,015 um2
+against the locked 19,500 um2, because the floorplan then followed the cell
+area (run closure-2).
+
+A trace of the share run then showed two causes in the RTL. With no eligible
+queue positive, the choice stayed on the queue just served and added each
+quantum once per pick, so with quanta well below a command's cost most picks
+went to that queue and its deficit ran into the floor. And the picker's view
+showed a group of eight queues after a single look on every second pass;
+under tCCD_S that look fell on an idle visit of one subchannel, so a queue with
+credit left the view, the rounds of the others went on, and its deficit stood
+at the ceiling. The choice now serves only queues that are positive, or that
+the round begun in the same cycle makes positive. A round adds each quantum
+times the power of two that gives the largest quantum of the class two
+commands, and a group's view changes only after both looks.
+
+With the view fixed, the capped run's other LDs got 509 of 600 offered
+requests per 1,000 cycles, below the bench's floor of 540, because a capped
+queue's slots waited for their queue to be chosen, and the stale view had
+given them that choice only by chance. The picker now takes such a slot (rank
+7) when no other slot and no refresh is left, which is the specification's
+rule at the pick itself, and the run gave 581. The partition grew by 2.5% of
+its cell area in synthesis and stays inside the fixed outline (see Sizes).

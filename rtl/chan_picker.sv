@@ -1,10 +1,10 @@
 // Pick stage of the subchannel whose eligibility was registered last cycle.
-// Each eligible slot carries a rank from 1 to 6, or 7 while it waits for its
-// capped queue (see the slot). We take the lowest slot of the highest rank
-// from 6 down to 1, unless the refresh candidate is forced or no slot is
-// eligible. The picked slot index
-// addresses payload A directly, so its column and write buffer are read at the
-// same edge that loads the pick register.
+// Each eligible slot carries a rank from 1 to 6, or 7 while its capped queue
+// is not the chosen one (see the slot). We take the lowest slot of the
+// highest rank from 6 down to 1, unless the refresh candidate is forced or no
+// such slot is eligible, and a rank 7 slot only when neither is left. The
+// picked slot index addresses payload A directly, so its column and write
+// buffer are read at the same edge that loads the pick register.
 module chan_picker
   import qos_pkg::*;
 (
@@ -66,8 +66,8 @@ module chan_picker
   localparam int HALF = NUM_SLOTS / 2;
 
   logic [2:0] rank_q [NUM_SLOTS];
-  logic [6:1] present_low_q;
-  logic [6:1] present_high_q;
+  logic [7:1] present_low_q;
+  logic [7:1] present_high_q;
   logic       refresh_valid_q;
   logic       refresh_forced_q;
   logic [2:0] refresh_op_q;
@@ -86,7 +86,7 @@ module chan_picker
     end else begin
       rank_q <= rank;
       refresh_valid_q <= refresh_valid;
-      for (int r = 1; r <= 6; r++) begin
+      for (int r = 1; r <= 7; r++) begin
         logic [HALF-1:0] ranked_low;
         logic [HALF-1:0] ranked_high;
         for (int i = 0; i < HALF; i++) begin
@@ -110,15 +110,19 @@ module chan_picker
   // queues in each pick cycle and at each group on two visits of a
   // subchannel in a row, so each subchannel's view is renewed every sixteen
   // cycles. Under row hits tCCD_S lets a subchannel issue a column command
-  // only on every other visit, and a single look would catch half the groups
-  // on the idle visits every time, so we keep a queue seen on either look.
-  // The view of the subchannel in phase and that of the other swap at every
-  // edge, like the deficits.
+  // only on every other visit, so a single look would miss every queue on
+  // the idle visits. The first look is therefore kept aside, and the group's
+  // view changes only at the second look, to the queues seen on either.
+  // The views and first looks of the subchannel in phase and of the other
+  // swap at every edge, like the deficits.
   logic [2:0]            step_q;
   logic [1:0]            group;
   logic [NUM_QUEUES-1:0] current_queues_q;
   logic [NUM_QUEUES-1:0] other_queues_q;
   logic [NUM_QUEUES-1:0] seen_queues;
+  logic [7:0]            current_look_q;
+  logic [7:0]            other_look_q;
+  logic [7:0]            look;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,7 +141,10 @@ module chan_picker
       for (int i = 0; i < NUM_SLOTS; i++) begin
         member[i] = rank_q[i] != 3'd0 && slot_queue[i] == {group, 3'(k)};
       end
-      seen_queues[{group, 3'(k)}] = |member || (step_q[0] && other_queues_q[{group, 3'(k)}]);
+      look[k] = |member;
+      if (step_q[0]) begin
+        seen_queues[{group, 3'(k)}] = look[k] || other_look_q[k];
+      end
     end
   end
 
@@ -145,9 +152,13 @@ module chan_picker
     if (!rst_n) begin
       current_queues_q <= '0;
       other_queues_q <= '0;
+      current_look_q <= '0;
+      other_look_q <= '0;
     end else begin
       current_queues_q <= seen_queues;
       other_queues_q <= current_queues_q;
+      current_look_q <= look;
+      other_look_q <= current_look_q;
     end
   end
 
@@ -156,9 +167,13 @@ module chan_picker
   // Slots of the highest rank present, and the half that holds the lowest
   // of them. The half is known from the registers early in the cycle, so
   // each half runs its own 64-wide search and the halves meet in one select.
-  logic [6:1]           top;
+  // A capped queue's slot waiting in rank 7 comes after every other slot
+  // and after refresh, since its queue may be served only when no uncapped
+  // queue has an eligible command.
+  logic [7:1]           top;
   logic                 low_half;
   logic                 any;
+  logic                 any_ranked;
   logic [NUM_SLOTS-1:0] request;
 
   always_comb begin
@@ -168,11 +183,15 @@ module chan_picker
         top[r] = 1'b1;
       end
     end
+    any_ranked = top != '0;
+    if (!any_ranked && !refresh_valid_q && (present_low_q[7] || present_high_q[7])) begin
+      top[7] = 1'b1;
+    end
     low_half = |(top & present_low_q);
     any = top != '0;
     for (int i = 0; i < NUM_SLOTS; i++) begin
       request[i] = 1'b0;
-      for (int r = 1; r <= 6; r++) begin
+      for (int r = 1; r <= 7; r++) begin
         request[i] = request[i] | (top[r] && rank_q[i] == 3'(r));
       end
     end
@@ -250,7 +269,7 @@ module chan_picker
   logic       take_slot;
   logic [2:0] next_op;
 
-  assign take_refresh = refresh_valid_q && (refresh_forced_q || !any);
+  assign take_refresh = refresh_valid_q && (refresh_forced_q || !any_ranked);
   assign take_slot = any && !take_refresh;
 
   assign read_enable = take_slot;
@@ -301,7 +320,7 @@ module chan_picker
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) take_slot |-> (rank_q[index] inside {[3'd1:3'd6]}))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) take_slot |-> (rank_q[index] inside {[3'd1:3'd7]}))
     else $error("picked slot is not eligible");
 
 endmodule

@@ -1,12 +1,17 @@
 // Queue choice of both subchannels by deficit round robin over the 32 queues.
-// In a subchannel's eligibility cycle we choose, from the queues that had an
-// eligible slot in its recent eligibility, the next one at or after the
-// previous choice: first among uncapped queues with a positive deficit, then
-// uncapped ones, then capped ones in the same two steps. When the first set of
-// a class is empty every queue of that subchannel adds its quantum. Each
-// column command costs its queue QUEUE_COST. The choice serves the next
-// eligibility of that subchannel, so a deficit may run below zero by a few
-// commands.
+// In a subchannel's eligibility cycle we choose among the queues that had an
+// eligible slot in its recent eligibility, uncapped ones first and capped
+// ones only when no uncapped queue is eligible. The choice stays on the
+// previous one while its deficit is positive, and otherwise goes to the next
+// queue with a positive deficit. When no queue of that class is positive, a
+// round begins in the same cycle: every queue adds its quantum times a power
+// of two, and the choice goes to the next queue that the round makes
+// positive. The power of two gives the largest quantum of the class at least
+// two column commands, so that small quanta cost no run of empty rounds, and
+// it is the same for every queue of a round, so every round keeps the
+// quanta's ratio. Each column command costs its queue QUEUE_COST. The choice
+// serves the next eligibility of that subchannel, so a deficit may run below
+// zero by a few commands.
 module chan_queues
   import qos_pkg::*;
 (
@@ -59,57 +64,99 @@ module chan_queues
   assign capped = cap_q;
 
   // choice for the subchannel in phase
-  logic [NUM_QUEUES-1:0] positive;
-  logic [NUM_QUEUES-1:0] candidates [4];
-  logic [NUM_QUEUES-1:0] at_or_after;
-  logic [4:0]            found [4];
-  logic [3:0]            found_any;
-  logic                  next_valid;
-  logic [4:0]            next_choice;
-  logic                  replenish;
+  localparam int ROUND_UNITS = 2 * QUEUE_COST;
+  localparam int SHIFT_MAX = $clog2(ROUND_UNITS);
+  localparam int SHIFTED_BITS = QUANTUM_BITS + SHIFT_MAX;
+  localparam int SUM_BITS = DEFICIT_BITS + 2;
 
+  logic [NUM_QUEUES-1:0]   positive;
+  logic [NUM_QUEUES-1:0]   positive_after_round;
+  logic [NUM_QUEUES-1:0]   uncapped_eligible;
+  logic [NUM_QUEUES-1:0]   capped_eligible;
+  logic [NUM_QUEUES-1:0]   class_eligible;
+  logic [NUM_QUEUES-1:0]   candidates;
+  logic [NUM_QUEUES-1:0]   round_candidates;
+  logic [NUM_QUEUES-1:0]   at_or_after;
+  logic [5:0]              found_positive;
+  logic                    any_positive;
+  logic [5:0]              found_round;
+  logic                    any_round;
+  logic [QUANTUM_BITS-1:0] class_quanta;
+  logic [2:0]              round_shift;
+  logic [2:0]              current_shift_q;
+  logic [2:0]              other_shift_q;
+  logic                    next_valid;
+  logic [4:0]              next_choice;
+  logic                    replenish;
+  logic signed [SUM_BITS-1:0]     with_round [NUM_QUEUES];
+
+  // A round adds the quantum shifted by the power of two found at the
+  // subchannel's previous eligibility, which keeps the search for it out of
+  // the choice's path. An addition over the deficit's range saturates anyway,
+  // so it is held to the largest deficit first.
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
+      logic [SHIFTED_BITS-1:0] shifted;
+      logic [DEFICIT_BITS:0]   addend;
+      shifted = SHIFTED_BITS'(quantum_q[q]) << current_shift_q;
+      addend = (shifted > SHIFTED_BITS'(2 * DEFICIT_MAX + 1)) ? (DEFICIT_BITS + 1)'(2 * DEFICIT_MAX + 1)
+               : shifted[DEFICIT_BITS:0];
+      with_round[q] = SUM_BITS'(current_deficit_q[q]) + $signed({1'b0, addend});
       positive[q] = current_deficit_q[q] > 0;
+      positive_after_round[q] = with_round[q] > 0;
       at_or_after[q] = 5'(q) >= current_choice_q;
     end
   end
 
-  assign candidates[0] = eligible_queues & ~cap_q & positive;
-  assign candidates[1] = eligible_queues & ~cap_q;
-  assign candidates[2] = eligible_queues & cap_q & positive;
-  assign candidates[3] = eligible_queues & cap_q;
+  assign uncapped_eligible = eligible_queues & ~cap_q;
+  assign capped_eligible = eligible_queues & cap_q;
+  assign class_eligible = (uncapped_eligible != '0) ? uncapped_eligible : capped_eligible;
+  assign candidates = class_eligible & positive;
+  assign round_candidates = class_eligible & positive_after_round;
 
-  for (genvar k = 0; k < 4; k++) begin : g_round
-    logic [5:0] index;
+  chan_find_first #(
+    .WIDTH(2 * NUM_QUEUES)
+  ) u_positive (
+    .request({candidates, candidates & at_or_after}),
+    .onehot(),
+    .index(found_positive),
+    .any(any_positive)
+  );
 
-    chan_find_first #(
-      .WIDTH(2 * NUM_QUEUES)
-    ) u_first (
-      .request({candidates[k], candidates[k] & at_or_after}),
-      .onehot(),
-      .index(index),
-      .any(found_any[k])
-    );
-
-    assign found[k] = index[4:0];
-  end
+  chan_find_first #(
+    .WIDTH(2 * NUM_QUEUES)
+  ) u_round (
+    .request({round_candidates, round_candidates & at_or_after}),
+    .onehot(),
+    .index(found_round),
+    .any(any_round)
+  );
 
   always_comb begin
     next_valid = 1'b1;
     replenish = 1'b0;
-    next_choice = found[3];
-    if (found_any[0]) begin
-      next_choice = found[0];
-    end else if (found_any[1]) begin
-      next_choice = found[1];
-      replenish = 1'b1;
-    end else if (found_any[2]) begin
-      next_choice = found[2];
-    end else if (found_any[3]) begin
-      replenish = 1'b1;
-    end else begin
-      next_valid = 1'b0;
+    next_choice = found_positive[4:0];
+    if (!any_positive) begin
+      next_choice = found_round[4:0];
+      next_valid = any_round;
+      replenish = class_eligible != '0;
+    end
+  end
+
+  // power of two for the next round, from the highest bit set in any quantum
+  // of the class
+  always_comb begin
+    class_quanta = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (class_eligible[q]) begin
+        class_quanta = class_quanta | quantum_q[q];
+      end
+    end
+    round_shift = 3'(SHIFT_MAX);
+    for (int b = 0; b < QUANTUM_BITS; b++) begin
+      if (class_quanta[b]) begin
+        round_shift = (b >= SHIFT_MAX) ? 3'd0 : 3'(SHIFT_MAX - b);
+      end
     end
   end
 
@@ -121,6 +168,8 @@ module chan_queues
       other_valid_q <= 1'b0;
       current_choice_q <= '0;
       other_choice_q <= '0;
+      current_shift_q <= '0;
+      other_shift_q <= '0;
     end else begin
       current_valid_q <= other_valid_q;
       current_choice_q <= other_choice_q;
@@ -130,46 +179,36 @@ module chan_queues
       end else begin
         other_choice_q <= current_choice_q;
       end
+      current_shift_q <= other_shift_q;
+      other_shift_q <= round_shift;
     end
   end
 
   assign choice_valid = current_valid_q;
   assign choice = current_choice_q;
 
-  // the quantum is added one edge after the choice that calls for it
-  logic replenish_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      replenish_q <= 1'b0;
-    end else begin
-      replenish_q <= replenish;
-    end
-  end
-
-  // Deficits. The current subchannel is charged for the column command in
-  // the event register, and the other one is replenished on the edge after
-  // its choice.
+  // Deficits. The subchannel in phase is charged for the column command in
+  // the event register and takes its round, if one begins, at the same edge.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
-    logic signed [DEFICIT_BITS:0] current;
-    logic signed [DEFICIT_BITS:0] other;
-    logic signed [DEFICIT_BITS:0] charged;
-    logic signed [DEFICIT_BITS:0] added;
+    logic signed [SUM_BITS-1:0] base;
+    logic signed [SUM_BITS-1:0] charged;
 
-    assign current = {current_deficit_q[q][DEFICIT_BITS-1], current_deficit_q[q]};
-    assign other = {other_deficit_q[q][DEFICIT_BITS-1], other_deficit_q[q]};
-    assign charged = (charge && charge_queue == 5'(q)) ? current - $signed((DEFICIT_BITS + 1)'(QUEUE_COST)) : current;
-    assign added = replenish_q ? other + $signed({2'b00, quantum_q[q]}) : other;
+    assign base = replenish ? with_round[q] : SUM_BITS'(current_deficit_q[q]);
+    assign charged = (charge && charge_queue == 5'(q)) ? base - SUM_BITS'(QUEUE_COST) : base;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         current_deficit_q[q] <= '0;
         other_deficit_q[q] <= '0;
       end else begin
-        current_deficit_q[q] <= (added > $signed((DEFICIT_BITS + 1)'(DEFICIT_MAX))) ? DEFICIT_BITS'(DEFICIT_MAX)
-                                : added[DEFICIT_BITS-1:0];
-        other_deficit_q[q] <= (charged < $signed((DEFICIT_BITS + 1)'(DEFICIT_MIN))) ? DEFICIT_BITS'(DEFICIT_MIN)
-                              : charged[DEFICIT_BITS-1:0];
+        current_deficit_q[q] <= other_deficit_q[q];
+        if (charged > $signed(SUM_BITS'(DEFICIT_MAX))) begin
+          other_deficit_q[q] <= DEFICIT_BITS'(DEFICIT_MAX);
+        end else if (charged < $signed(SUM_BITS'(DEFICIT_MIN))) begin
+          other_deficit_q[q] <= DEFICIT_BITS'(DEFICIT_MIN);
+        end else begin
+          other_deficit_q[q] <= charged[DEFICIT_BITS-1:0];
+        end
       end
     end
   end

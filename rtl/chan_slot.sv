@@ -353,7 +353,8 @@ module chan_slot
   // Rank for the pick: column commands in the subchannel's current direction
   // first, then those that turn it around, then ACT and PRE; the chosen queue
   // before the other uncapped queues at each step. Rank 7 marks a slot of a
-  // capped queue that is eligible but waits until its queue is chosen. While
+  // capped queue that is eligible while another queue is chosen, which the
+  // picker takes only when no other slot and no refresh is left. While
   // the subchannel has an urgent slot, rank 6 is its alone, and the column
   // commands left all go its way, so they share ranks 5 and 4.
   logic same_direction;

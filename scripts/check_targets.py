@@ -258,11 +258,17 @@ class Checker:
                 continue
             used += master["width"] * master["height"]
         utilization = 100.0 * used / core_area
-        setting = float(self.settings.get("core_utilization", "nan"))
-        passed = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE and setting == UTILIZATION
+        # The partition's outline is fixed in its settings; the utilization
+        # that the netlist gives in it must meet the target.
+        outline = (float(self.settings["die_width"]), float(self.settings["die_height"]))
+        die = self.design["die"]
+        die_size = (die[2] - die[0], die[3] - die[1])
+        same_outline = all(abs(a - b) < 0.001 for a, b in zip(outline, die_size))
+        passed = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE and same_outline
         self.report("utilization", passed,
                     f"{utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core, "
-                    f"target {UTILIZATION:.0f} +/- {UTILIZATION_TOLERANCE:.0f}, setting {setting:g}")
+                    f"target {UTILIZATION:.0f} +/- {UTILIZATION_TOLERANCE:.0f}, die {die_size[0]:.3f} x {die_size[1]:.3f} um, "
+                    f"outline setting {outline[0]:g} x {outline[1]:g} um")
 
     def check_keepouts(self):
         halo = float(self.settings["macro_halo"])

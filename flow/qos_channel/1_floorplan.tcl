@@ -35,29 +35,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core at the target utilization
-# Taps come to about two ends and one tap per tap distance in each row, so
-# we solve for the core twice to include them.
+# Core inside the fixed outline, and the utilization that the netlist gives
+# there. Taps come to about two ends and one tap per tap distance in each
+# row.
 set tap_master [$db findMaster $tap_cell]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($units * $units)}]
 set row_height 0.27
-set placed_area [expr {($cell_area + $scan_growth) * (1 + $repair_growth / 100.0) + $macro_area}]
-set core_area [expr {$placed_area / ($core_utilization / 100.0)}]
-for {set pass 0} {$pass < 2} {incr pass} {
-  set core_width [expr {sqrt($core_area / $core_aspect)}]
-  set rows [expr {$core_area / $core_width / $row_height}]
-  set taps [expr {$rows * (2 + $core_width / $tap_distance)}]
-  set core_area [expr {($placed_area + $taps * $tap_area) / ($core_utilization / 100.0)}]
-}
-
-# Die width on a step that keeps the M3, M5, M7 and site grids in line at the top
-set die_width [expr {ceil(($core_width + 2 * $core_margin) / $die_step) * $die_step}]
 set core_width [expr {$die_width - 2 * $core_margin}]
-set rows [expr {2 * int(ceil($core_area / $core_width / $row_height / 2))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set rows [expr {round($core_height / $row_height)}]
+if {abs($rows * $row_height - $core_height) > 0.001} {
+  error [format "core height %.3f um is not a whole number of rows" $core_height]
+}
+set taps [expr {$rows * (2 + $core_width / $tap_distance)}]
+set placed_area [expr {($cell_area + $scan_growth) * (1 + $repair_growth / 100.0) + $macro_area + $taps * $tap_area}]
+set utilization [expr {100.0 * $placed_area / ($core_width * $core_height)}]
 puts [format "Cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
-puts [format "Core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, placed utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height $utilization]
+if {$utilization > $utilization_ceiling} {
+  error [format "placed utilization %.1f%% is over the ceiling of %.1f%% in the fixed outline" \
+    $utilization $utilization_ceiling]
+}
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

@@ -4,8 +4,13 @@ set design qos_channel
 set macros {fakeregfile_128x64}
 
 # Floorplan
-set core_utilization 62.0
-set core_aspect 1.21
+# The outline is the one at RTL freeze (62% placed utilization then), which
+# the top and the integration notes take as fixed. The floorplan reports the
+# utilization that the netlist gives in it, and stops above the ceiling,
+# which leaves the placement density of 0.70 room for the tree and repair.
+set die_width 127.872
+set die_height 150.660
+set utilization_ceiling 66.0
 set repair_growth 4.0
 set core_margin 1.08
 set die_step 1.728

@@ -2,6 +2,10 @@
 """Scan cells around every macro of a routed netlist, for the scan capture testbench.
 
 Usage: capture_table.py LEVEL NETLIST [PARTITION_NETLIST] FOLDER
+
+At the top, each partition instance is simulated as a stand-in (standin.v)
+whose chains are plain shift registers, so the table holds the top's own
+macros only.
 """
 
 import csv
@@ -14,7 +18,7 @@ import scan_netlist as scan  # noqa: E402
 
 FOLD_WIDTH = 16
 MACRO = re.compile(r"^fakeregfile_(\d+)x(\d+)$")
-MACROS = {"qos_channel": 2, "trencin_qos": 14}
+MACROS = {"qos_channel": 2, "trencin_qos": 6}
 
 
 def escaped(name):
@@ -160,6 +164,103 @@ def flip_groups(units):
     return len(groups)
 
 
+def partition_pins(netlist, nets, forward):
+    """Partition pins that the nets reach through combinational cells, toward their loads or their drivers."""
+    found = set()
+    seen = set(nets)
+    pending = list(nets)
+    while pending:
+        net = pending.pop()
+        if forward:
+            steps = netlist.loads.get(net, [])
+        else:
+            steps = [netlist.drivers[net]] if net in netlist.drivers else []
+        for instance, pin in steps:
+            if netlist.cells[instance] == scan.PARTITION:
+                found.add(f"{instance}/{pin}")
+            elif netlist.combinational(instance):
+                for other, direction in netlist.pins[instance].values():
+                    if direction == ("output" if forward else "input") and other not in seen:
+                        seen.add(other)
+                        pending.append(other)
+    return found
+
+
+def clock_gate_inputs(netlist, flop):
+    """Enable nets of the clock gates between a flop and its clock port."""
+    nets = []
+    net = netlist.net(flop, "CLK")
+    seen = set()
+    while net in netlist.drivers and net not in seen:
+        seen.add(net)
+        driver, _ = netlist.drivers[net]
+        if scan.CLOCK_GATE.match(netlist.cells[driver]):
+            nets += [other for pin, (other, direction) in netlist.pins[driver].items()
+                     if direction == "input" and pin != "CLK"]
+            net = netlist.net(driver, "CLK")
+        else:
+            net = netlist.net(driver, "A")
+    return nets
+
+
+def clear_of_partitions(netlist, entries):
+    """Fails where a top macro's capture passes through a partition instance.
+
+    The stand-ins leave every partition output unknown, which could only turn
+    such a macro's result into a failure, but the table should say why.
+    Checked are the macro inputs and the bypass flops' D back to the flops,
+    the bypass outputs forward to their read sides, the other inputs of those
+    read sides, and the clock of every flop involved.
+    """
+    for entry in entries:
+        flops = set()
+        backward = [row["net"] for row in entry["inputs"]]
+        forward = []
+        for row in entry["bypass"]:
+            flops.add(row["flop"])
+            flops.update(row["captured"])
+            backward += [netlist.net(flop, "D") for flop in [row["flop"]] + row["captured"]]
+            forward.append(netlist.net(row["flop"], "QN"))
+        for feeders in entry["feeds"].values():
+            flops.update(feeders)
+        for flop in sorted(flops):
+            netlist.clock_of(flop)
+            backward += clock_gate_inputs(netlist, flop)
+        reached = partition_pins(netlist, backward, False) | partition_pins(netlist, forward, True)
+        if reached:
+            raise scan.NetlistError(f"{entry['name']}: its capture passes through the partition pin "
+                                    f"{sorted(reached)[0]}, which the stand-in does not model")
+
+
+def standin(partition, inner_chains, source):
+    """The partition as its ports and chains only, for the top's run."""
+    lines = [f"// Stand-in for {scan.PARTITION} in the top's scan capture, from {source}",
+             f"module {scan.PARTITION} ("]
+    ports = []
+    for port, (kind, width) in sorted(partition.ports.items()):
+        bits = f"[{width - 1}:0] " if width else ""
+        ports.append(f"  {kind} logic {bits}{port}")
+    lines += [",\n".join(ports), ");", ""]
+    for chain in inner_chains:
+        clocks = {stage["clock"] for stage in chain.stages if stage["kind"] != "partition"}
+        if clocks != {"clk:rise"}:
+            raise scan.NetlistError(f"{partition.path}: chain {chain.index} is clocked by {sorted(clocks)}, "
+                                    "the stand-in by clk:rise only")
+    lines.append("  // Chains shift with scan_en high and capture unknowns with it low")
+    for chain in inner_chains:
+        name = f"chain_{chain.index}"
+        last = chain.flops - 1
+        lines += [f"  logic [{last}:0] {name};",
+                  f"  always @(posedge clk) {name} <= scan_en ? {{{name}[{last - 1}:0], scan_in[{chain.index}]}} : 'x;",
+                  f"  assign scan_out[{chain.index}] = {'~' if chain.inverted else ''}{name}[{last}];"]
+    lines += ["", "  // Everything else the partition drives is unknown"]
+    for port, (kind, width) in sorted(partition.ports.items()):
+        if kind == "output" and port != "scan_out":
+            lines.append(f"  assign {port} = 'x;")
+    lines += ["", "endmodule"]
+    return "\n".join(lines) + "\n"
+
+
 def build(level, netlist_path, partition_path):
     directions = scan.pin_directions()
     if level == scan.PARTITION:
@@ -167,22 +268,16 @@ def build(level, netlist_path, partition_path):
         chains = scan.trace_chains(netlist)
         where = positions(chains)
         entries = macro_entries(netlist, "")
+        replacement = None
     else:
         partition = scan.Netlist(partition_path, scan.PARTITION, directions)
         netlist = scan.Netlist(netlist_path, level, directions, {scan.PARTITION: partition.ports})
-        chains = scan.trace_chains(netlist, scan.trace_chains(partition))
+        inner_chains = scan.trace_chains(partition)
+        chains = scan.trace_chains(netlist, inner_chains)
         where = positions(chains)
         entries = macro_entries(netlist, "")
-        inner = macro_entries(partition, "")
-        for instance in sorted(name for name, cell in netlist.cells.items() if cell == scan.PARTITION):
-            for entry in inner:
-                copy = dict(entry, name=f"{instance}.{entry['name']}", scope=instance)
-                copy["bypass"] = [dict(row, flop=f"{instance}/{row['flop']}",
-                                       captured=[f"{instance}/{flop}" for flop in row["captured"]])
-                                  for row in entry["bypass"]]
-                copy["feeds"] = {name: [f"{instance}/{flop}" for flop in flops]
-                                 for name, flops in entry["feeds"].items()}
-                entries.append(copy)
+        clear_of_partitions(netlist, entries)
+        replacement = standin(partition, inner_chains, partition_path)
     if len(entries) != MACROS[level]:
         raise scan.NetlistError(f"found {len(entries)} macros, expected {MACROS[level]}")
 
@@ -201,7 +296,7 @@ def build(level, netlist_path, partition_path):
     # The bench keys its lookups by chain, position and group in one int.
     if groups > 64 or max(len(chain.stages) for chain in chains) > 65535:
         raise scan.NetlistError(f"{groups} flip patterns or a chain too long for the bench's keys")
-    return netlist, chains, entries, units, groups, where
+    return netlist, chains, entries, units, groups, where, replacement
 
 
 def write_include(path, level, chains, entries, units, groups):
@@ -309,7 +404,7 @@ def main():
     if (level == scan.PARTITION) != (partition_path is None) or level not in MACROS:
         sys.exit(__doc__.strip())
     try:
-        netlist, chains, entries, units, groups, where = build(level, netlist_path, partition_path)
+        netlist, chains, entries, units, groups, where, replacement = build(level, netlist_path, partition_path)
     except (scan.NetlistError, OSError) as error:
         sys.exit(f"capture table: {error}")
 
@@ -317,6 +412,9 @@ def main():
     write_include(os.path.join(folder, "capture.svh"), level, chains, entries, units, groups)
     write_instance(os.path.join(folder, "capture_dut.svh"), netlist, entries)
     write_table(os.path.join(folder, "table.csv"), netlist_path, entries, where)
+    if replacement:
+        with open(os.path.join(folder, "standin.v"), "w") as handle:
+            handle.write(replacement)
     for entry in entries:
         present = [row["bit"] for row in entry["bypass"]]
         missing = [bit for bit in range(FOLD_WIDTH) if bit not in present]
@@ -327,6 +425,10 @@ def main():
         note += f", bypass bits {unread} with no read side (read bits unused)" if unread else ""
         print(f"{entry['name']} ({entry['cell']}): {len(entry['inputs'])} inputs from {len(feeding)} scan flops, "
               f"{len(present)} bypass flops read by {len(captured)} scan flops{note}")
+    if replacement:
+        partitions = sum(cell == scan.PARTITION for cell in netlist.cells.values())
+        print(f"the inputs, read sides and clocks of all {len(entries)} macros pass through none of the "
+              f"{partitions} partitions, which are simulated as stand-ins")
     print(f"{len(units)} bypass flops in {groups} flip patterns, table in {folder}")
 
 

@@ -1,21 +1,19 @@
 #!/usr/bin/env python3
-"""Copies a partition netlist with one bypass path of u_payload_b cut.
+"""Copies a routed netlist with one bypass path cut, by default bypass_q[5] of the partition's u_payload_b.
 
-Usage: bypass_path_cut.py SOURCE TARGET [read|input]
-
-read (the default) ties every functional load of bypass_q[5] low, so the
+read (the default) ties every functional load of the bypass bit low, so the
 logic after the read port no longer sees it. input ties the flop's D low
-instead. The scan chain through the flop stays whole in both.
+instead. The scan chain through the flop stays whole in both. A top netlist
+needs the partition's netlist for the ports of its instances.
 """
 
+import argparse
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 import scan_netlist as scan  # noqa: E402
-
-FLOP = "u_payload_b.bypass_q[5]$_DFF_P_"
 
 
 def leads_to_scan(netlist, net, seen=None):
@@ -62,30 +60,42 @@ def tie_pin(text, instance, pin, net):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        sys.exit(__doc__.strip())
-    source, target = sys.argv[1:3]
-    side = sys.argv[3] if len(sys.argv) == 4 else "read"
-    netlist = scan.Netlist(source, scan.PARTITION, scan.pin_directions())
-    if FLOP not in netlist.cells:
-        sys.exit(f"{source}: no {FLOP}")
-    with open(source) as handle:
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("side", nargs="?", choices=("read", "input"), default="read")
+    parser.add_argument("--collar", default="u_payload_b", help="instance of the macro's collar")
+    parser.add_argument("--bit", type=int, default=5)
+    parser.add_argument("--partition", help="the partition's netlist, for a top netlist")
+    arguments = parser.parse_args()
+
+    directions = scan.pin_directions()
+    try:
+        if arguments.partition:
+            partition = scan.Netlist(arguments.partition, scan.PARTITION, directions)
+            netlist = scan.Netlist(arguments.source, "trencin_qos", directions, {scan.PARTITION: partition.ports})
+        else:
+            netlist = scan.Netlist(arguments.source, scan.PARTITION, directions)
+    except scan.NetlistError as error:
+        sys.exit(str(error))
+    flop = f"{arguments.collar}.bypass_q[{arguments.bit}]$_DFF_P_"
+    if flop not in netlist.cells:
+        sys.exit(f"{arguments.source}: no {flop}")
+    with open(arguments.source) as handle:
         text = handle.read()
 
-    if side == "read":
-        cuts = functional_loads(netlist, netlist.net(FLOP, "QN"))
-    elif side == "input":
-        cuts = [(FLOP, "D", netlist.net(FLOP, "D"))]
+    if arguments.side == "read":
+        cuts = functional_loads(netlist, netlist.net(flop, "QN"))
     else:
-        sys.exit(__doc__.strip())
+        cuts = [(flop, "D", netlist.net(flop, "D"))]
     if not cuts:
-        sys.exit(f"{FLOP} has no {side} side to cut")
+        sys.exit(f"{flop} has no {arguments.side} side to cut")
     for instance, pin, net in cuts:
         text = tie_pin(text, instance, pin, net)
 
-    with open(target, "w") as handle:
+    with open(arguments.target, "w") as handle:
         handle.write(text)
-    print(f"tied {len(cuts)} pins on the {side} side of {FLOP} low: "
+    print(f"tied {len(cuts)} pins on the {arguments.side} side of {flop} low: "
           + ", ".join(f"{instance}/{pin}" for instance, pin, _ in cuts))
 
 

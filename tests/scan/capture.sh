@@ -1,7 +1,9 @@
 #!/bin/sh
 # Scan capture through the macro bypass: tests/scan/capture.sh LEVEL NETLIST [PARTITION_NETLIST] FOLDER
 # With CASE set, the case script breaks a copy of the level's netlist, and
-# the run passes only if the bench fails with the line that CASE_EXPECT gives.
+# the run passes only if the bench fails with the line that CASE_EXPECT gives,
+# listing no other problem of that macro. CASE_ALONE=1 also requires every
+# other macro to pass.
 set -u
 
 level=$1
@@ -34,7 +36,7 @@ done
 mkdir -p "$out"
 
 # The table comes from the netlist as built, so that a case breaks only the
-# copy that is simulated.
+# copy that is simulated. At the top it also writes the partition's stand-in.
 python3 "$root/scripts/capture_table.py" $level "$netlist" $partition "$out" > "$out/table.log" 2>&1 || {
   cat "$out/table.log"
   fail "no capture table for $level"
@@ -43,7 +45,8 @@ cat "$out/table.log"
 
 if [ -n "${CASE:-}" ]; then
   [ -n "${CASE_EXPECT:-}" ] || fail "CASE_EXPECT is not set"
-  python3 "$CASE" "$netlist" "$out/broken.v" ${CASE_ARGS:-} || fail "the case $CASE did not run"
+  python3 "$CASE" "$netlist" "$out/broken.v" ${partition:+--partition "$partition"} ${CASE_ARGS:-} ||
+    fail "the case $CASE did not run"
   netlist=$out/broken.v
 fi
 
@@ -53,7 +56,7 @@ fi
   echo "$root/sim/cells/ICGx1_ASAP7_75t_R.sv"
   ls "$root"/sim/macros/*.sv
   echo "$netlist"
-  [ -n "$partition" ] && echo "$partition"
+  [ -n "$partition" ] && echo "$out/standin.v"
   echo "$root/tests/scan/scan_capture_tb.sv"
 } > "$out/files.f"
 
@@ -65,7 +68,11 @@ grep -E '^(PASS|FAIL) macro|patterns from|read sides all' "$out/sim.log"
 
 if [ -n "${CASE:-}" ]; then
   grep -q '^FAIL scan capture' "$out/sim.log" || fail "the broken netlist was not caught (status $status)"
-  grep -qF "$CASE_EXPECT" "$out/sim.log" || fail "the broken netlist failed, but not with '$CASE_EXPECT'"
+  awk -v expect="$CASE_EXPECT" 'index($0, expect " ") == 1 && substr($0, length(expect) + 2) ~ /^[0-9]+ inputs toggled/ { found = 1 }
+    END { exit !found }' "$out/sim.log" || fail "the broken netlist failed, but not with exactly '$CASE_EXPECT'"
+  if [ "${CASE_ALONE:-0}" = 1 ]; then
+    grep -q '^FAIL scan capture: 1 of' "$out/sim.log" || fail "the broken netlist failed on more than that macro"
+  fi
   echo "PASS: the capture fails on the broken netlist of $(basename "$CASE")"
   exit 0
 fi

@@ -122,8 +122,12 @@ cycle later.
 
 Queues. The 32 queues are the (LD, class) pairs. The picker serves them by
 deficit, weighted by each queue's quantum, and prefers open-row hits inside the
-chosen queue. A capped queue is served only when no uncapped queue has an
-eligible command, so a capped LD cannot block the port.
+chosen queue. A column command costs 16 units. When no eligible queue has
+credit left, every queue adds its quantum times the power of two that gives
+the largest eligible quantum at least 32 units, so a queue of quantum 16 gets
+two commands a round. A queue with nothing eligible keeps what the rounds give
+it, up to 255 units or sixteen commands. A capped queue is served only when no
+uncapped queue has an eligible command, so a capped LD cannot block the port.
 
 Refresh. Each subchannel issues same-bank refresh for banks 0 to 3 in turn,
 one every 1,170 cycles on average. Up to four can be owed. At four the refresh
@@ -447,3 +451,7 @@ given them that choice only by chance. The picker now takes such a slot (rank
 7) when no other slot and no refresh is left, which is the specification's
 rule at the pick itself, and the run gave 581. The partition grew by 2.5% of
 its cell area in synthesis and stays inside the fixed outline (see Sizes).
+The same trace found a fault in the share run's own traffic, which sent reads
+of different queues to the same line, so that the order rule held one queue
+behind another. The run now keeps each queue on bank groups and columns of
+its own, and it is one of the bench's runs.

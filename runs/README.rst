@@ -241,3 +241,23 @@ core.
      - 0
      - 0
      - 73%
+   * - `closure-3 <closure-3.rst>`__
+     - ``23d8a3b``
+     - qos_channel
+     - GDS, sign-off
+     - +16.9
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 11,981 um2, 64.0%
+   * - `closure-3 <closure-3.rst>`__
+     - ``23d8a3b``
+     - trencin_qos
+     - GDS, sign-off
+     - +21.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 73%

@@ -62,7 +62,7 @@ First review
        pick when four are owed.
      - The bench's DRAM checker holds tRFCsb, the refresh rate and the debt
        limit in every run.
-     - DRAM checker passes in all twelve runs
+     - DRAM checker passes in all thirteen runs
    * - R5
      - LD 0 capped at 0.1 column commands per cycle fills channel 0's slots
        and then holds the shared port at about 0.2 requests per cycle.

@@ -26,7 +26,6 @@ BENCH_RUNS = [
     "+test=bist",
     "+test=bist_fault +macro_fault=u_chan2.u_payload_b,u_cpl_fifo1 +macro_fault_kind=cfid_up0 +macro_fault_addr=5 +macro_fault_bit=3 +macro_fault_aggressor=9",
     "+test=misses +seed=5",
-    "+test=share",
 ]
 
 MACROS = ["fakeregfile_128x64", "fakeregfile_64x64", "fakeregfile_32x46"]

@@ -5,7 +5,7 @@ The plan was reviewed from the requirements and the plan alone before any
 design work, and again later from the same documents. Each row below is a
 fault that was shown with a failing case. The plan and the interface
 specification carry the fix, and the last column names the test or run that
-must show it. The column "Status" gives the result in release run signoff-4
+must show it. The column "Status" gives the result in release run signoff-5
 (one ``make signoff`` of a clean checkout of the release commit) unless it
 names another run, and the models of ``make model``. "open" means the test or
 run has not passed.
@@ -107,7 +107,7 @@ First review
      - Recount, 16-bit collar bypasses, configuration in the core domain,
        ceiling of 4 x 1,350, one lockup latch where a chain changes clock.
      - Flop counts at each synthesis; scan shift simulation.
-     - 10,604 and 4,567 flops after synthesis; shift simulation passes all
+     - 10,627 and 4,567 flops after synthesis; shift simulation passes all
        36 chains of the routed netlists
    * - R10
      - One feed point per bump at a 50 um pitch measured 2.7% of drop at
@@ -116,9 +116,9 @@ First review
      - Each bump fed over its 16 um pad, clock gating, power estimated
        before the split is confirmed.
      - Sign-off's IR check at both levels.
-     - passes: 0.46% / 0.47% in the partition, 1.49% / 1.18% at the top
+     - passes: 0.31% / 0.34% in the partition, 1.48% / 1.04% at the top
        (VDD / VSS), with each macro at its model's own 6.6 mW; top power
-       194.2 mW on the workload at TT (1.7 W/mm2), over the plan's estimate
+       196.9 mW on the workload at TT (1.7 W/mm2), over the plan's estimate
        of 100 to 150 mW, nearly all of it in the macros' models
    * - R11
      - LD 3's row hits keep bank 5 busy and restart tRTP before LD 7's

@@ -312,7 +312,7 @@ pins that each signal reaches, the clocks, and for every chain its scan input
 and output, its length in scan flops (its shift cycles), whether it inverts,
 its lockup latches and the clock domains from ``scan_in``, then a list of the
 lockup latches. An inverting chain gives out the
-complement of what went in. The chains of the layouts of run signoff-4, as
+complement of what went in. The chains of the layouts of run signoff-5, as
 their descriptions read:
 
 .. list-table::
@@ -330,13 +330,13 @@ their descriptions read:
      - one in chain 0 after flop 112, from ``ctrl_clk`` to ``clk``, open
        while ``ctrl_clk`` is low
    * - 8k+4 to 8k+11
-     - chains 0 to 7 of ``u_chank``, 10,604 scan flops a copy
-     - 1,326 in the first four, 1,325 in the others
-     - the last four of each copy
+     - chains 0 to 7 of ``u_chank``, 10,627 scan flops a copy
+     - 1,329 in the first three, 1,328 in the others
+     - the first three of each copy
      - none
 
-The top has 36 chains with 46,983 scan flops in all, so a full load takes
-1,326 shift cycles, 6.63 us at 200 MHz. ``test_mode`` reaches 96 clock-gate test
+The top has 36 chains with 47,075 scan flops in all, so a full load takes
+1,329 shift cycles, 6.645 us at 200 MHz. ``test_mode`` reaches 96 clock-gate test
 enables and the six top macros at the top, and 128 clock-gate test enables and
 the two payload macros in each partition.
 
@@ -345,7 +345,7 @@ Power
 
 The IR-drop analysis assumes one VDD and one VSS bump every 50 um over the die,
 each fed over its 16 um pad on the M9 straps, and at least 3 mW in each macro.
-The macros' models draw 6.6 mW each on the power workload (run signoff-4),
+The macros' models draw 6.6 mW each on the power workload (run signoff-5),
 so each macro is loaded with its model's own power and nothing is added. The
 2% static drop is shared as 0.5% inside a partition and 1.5% from the bumps to
 the partition pins. All IR figures rest on the macros' models and are estimates.
@@ -363,7 +363,7 @@ The bump grid leaves the last 36 um at the east end without a VDD bump and the
 first 35 um at the west end without a VSS bump. The top places each completion
 FIFO 12.5 um from a VDD bump and from a VSS bump.
 
-.. list-table:: Static IR drop in run signoff-4, estimates
+.. list-table:: Static IR drop in run signoff-5, estimates
    :header-rows: 1
 
    * - Level
@@ -372,18 +372,18 @@ FIFO 12.5 um from a VDD bump and from a VSS bump.
      - Limit
      - Worst drop
    * - ``qos_channel``
-     - 0.46%
-     - 0.47%
+     - 0.31%
+     - 0.34%
      - 0.5%
-     - clock leaf buffers in the middle of the core
+     - VDD under the east payload macro, VSS in the middle of the core
    * - ``trencin_qos``
-     - 1.49%
-     - 1.18%
+     - 1.48%
+     - 1.04%
      - 1.5%
-     - the clock buffer of ``u_stats.u_bytes_ram`` at the west end
+     - the macro of ``u_cpl_fifo2``
 
-The top's VDD drop leaves 0.01 points of its share, and the partition's 0.03, so any change to the
-bumps or to the macros' power needs a new IR run.
+The top's VDD drop leaves 0.02 points of its share, so any change to the bumps
+or to the macros' power needs a new IR run.
 
 Hand-off
 --------
@@ -552,7 +552,7 @@ clock-to-output of ``cmd_valid`` 3 ps later, the hold of ``req_valid`` 3 ps lowe
 and the setup of ``cpl_valid`` 12 ps higher) and passes only if the check then
 fails on exactly those eight figures.
 
-.. list-table:: Views of the signoff-4 partition against its routed timing, worst figure of each group (make check-views)
+.. list-table:: Views of the signoff-5 partition against its routed timing, worst figure of each group (make check-views)
    :header-rows: 1
 
    * - Corner
@@ -565,25 +565,25 @@ fails on exactly those eight figures.
      - inputs and outputs on ``clk``
      - 0.01 optimistic
      - 0.01 optimistic
-     - 0.51 pessimistic
-     - 0.41 pessimistic
+     - 0.40 pessimistic
+     - 0.30 pessimistic
    * - SS
      - scan and test ports
      - 0.00
      - 0.00
-     - 3.60 pessimistic
-     - 0.36 pessimistic
+     - 3.87 pessimistic
+     - 0.37 pessimistic
    * - FF
      - inputs and outputs on ``clk``
      - 0.01 optimistic
-     - 0.01 optimistic
-     - 0.34 pessimistic
-     - 0.18 pessimistic
+     - 0.00
+     - 0.26 pessimistic
+     - 0.20 pessimistic
    * - FF
      - scan and test ports
      - 0.00
      - 0.00
-     - 2.03 pessimistic
-     - 0.18 pessimistic
+     - 2.38 pessimistic
+     - 0.25 pessimistic
 
 All figures are in ps. The TT view is not checked.

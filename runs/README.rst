@@ -261,3 +261,23 @@ core.
      - 0
      - 0
      - 73%
+   * - `signoff-5 <signoff-5.rst>`__
+     - ``60ef5dd``
+     - qos_channel
+     - GDS, sign-off
+     - +16.9
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 11,981 um2, 64.0%
+   * - `signoff-5 <signoff-5.rst>`__
+     - ``60ef5dd``
+     - trencin_qos
+     - GDS, sign-off
+     - +21.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 73%

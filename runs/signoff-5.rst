@@ -31,6 +31,8 @@ Lines from the reports::
   qos_channel  PASS  ir       VDD 0.31 %, VSS 0.34 % (at most 0.5)
   trencin_qos  PASS  ir       VDD 1.48 % at u_cpl_fifo2.u_ram.g_macro.u_macro, VSS 1.04 % (at most 1.5)
   trencin_qos  PASS  mutants  27 of 30 and 18 of 20 caught
+  qos_channel  PASS  bench    note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+  trencin_qos  PASS  bench    note: the runs took 50 s in all; over 40 s makes gatesim and mutants slow
 
 .. list-table:: Main figures
    :header-rows: 1

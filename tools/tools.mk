@@ -10,8 +10,10 @@ LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 # SLVT held to $5 percent of the cells
 SYNTH = gatesyn --run-record $4/run.json tools/synth.tcl $1 $2 $3 $4 $5
 
-# One layout stage; the script follows
-PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
+# One layout stage; the script follows. The hook holds the settings and
+# options that only laypnr has, which the stage scripts call by name.
+LAYOUT_HOOK := tools/layout_hook.tcl
+PNR_RUN = LAYOUT_HOOK=$(LAYOUT_HOOK) laypnr -exit -no_splash -threads $(THREADS)
 
 # A session that only reads a built database and writes views or a netlist
 # from it; the script follows

@@ -75,7 +75,7 @@ flow_common = $(wildcard flow/common/*.tcl) $(filter-out flow/$1/[0-9]_%,$(wildc
 
 # level, stage, what the stage reads from earlier steps
 define stage_rule
-stage_stamp_$1_$2 := $$(call stamp,build/$1/stamps/$2,flow/$1/$2.tcl $$(call flow_common,$1) constraints/$1/flow.sdc /opt/signoff/sdc.tcl,$(LAYOUT_VERSION) $$(call pnr_env,$1) $(PNR_RUN))
+stage_stamp_$1_$2 := $$(call stamp,build/$1/stamps/$2,flow/$1/$2.tcl $$(call flow_common,$1) $(LAYOUT_HOOK) constraints/$1/flow.sdc /opt/signoff/sdc.tcl,$(LAYOUT_VERSION) $$(call pnr_env,$1) $(PNR_RUN))
 
 build/$1/$2.odb build/$1/$2.def &: $3 $$(stage_stamp_$1_$2)
 	mkdir -p build/$1/logs

@@ -42,3 +42,17 @@ proc report_threshold_shares {} {
     puts [format "%-4s %7d cells %5.1f%%" ${flavor}VT $count [expr {100.0 * $count / max($total, 1)}]]
   }
 }
+
+# Layout tool hook
+# Settings and options that only our layout tool has live in tools/, and
+# the make include names that file in LAYOUT_HOOK. Each proc of it is called
+# here by name; without the file, or without the proc, nothing is added.
+proc tool_hook {name} {
+  if {[llength [info procs ::$name]] == 0 && [info exists ::env(LAYOUT_HOOK)]} {
+    uplevel #0 [list source $::env(LAYOUT_HOOK)]
+  }
+  if {[llength [info procs ::$name]] == 0} {
+    return {}
+  }
+  return [::$name]
+}

@@ -10,7 +10,13 @@ load_stage 3_scan SS $macros
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-global_placement -timing_driven -density $placement_density
+# Timing-driven placement weights nets by slack, but keeps none of the
+# buffers and sizes of its own repair passes: on the half-spread placement
+# those passes added 5.5% of cell area in the channel partition (run
+# area-1), more than the repairs below need once the cells stand. The
+# placement density is set high for short wires and so fewer buffers.
+tool_hook placement_settings
+global_placement -timing_driven -density $placement_density -keep_resize_below_overflow 0
 
 # Scan chains
 # Stitched by location once the cells have found their places, so that the

@@ -43,7 +43,7 @@ report_worst_slack -min -digits 1
 # Repair
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[tool_hook hold_repair_options]
 detailed_placement
 check_placement -verbose
 

@@ -23,10 +23,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on global routes
+# Hold is left to the ECO stage, which times extracted wires. On global
+# routes the clock nets read later than once they are extracted, so hold
+# repaired here pads paths that the extracted layout does not need padded
+# (run hold-1).
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

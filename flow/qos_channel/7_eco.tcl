@@ -22,7 +22,7 @@ report_worst_slack -min -digits 1
 set before [placement_snapshot]
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[tool_hook hold_repair_options]
 detailed_placement
 set touched [changed_nets $before]
 puts "The ECO touched [llength $touched] nets, [destroy_wires $touched] of them with wires"

@@ -57,7 +57,7 @@ set scan_chain_limit 1350
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* DHL* DLL* ICG*}
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
-set placement_density 0.70
+set placement_density 0.80
 
 # Clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

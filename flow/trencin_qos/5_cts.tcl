@@ -73,8 +73,8 @@ report_worst_slack -min -digits 1
 
 # Repair
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin {*}[tool_hook hold_repair_options]
 detailed_placement
 check_placement -verbose
 

@@ -23,10 +23,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on global routes
+# Hold is left to the ECO stage, which times extracted wires. On global
+# routes the long clk trunk reads up to 62 ps later at FF than once it is
+# extracted (run hold-1), so hold repaired here padded crossings into clk
+# that neither the extracted layout nor sign-off needs padded, at the cost
+# of their setup.
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

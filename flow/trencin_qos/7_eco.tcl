@@ -21,8 +21,8 @@ report_worst_slack -min -digits 1
 # it adds, sizes or moves lose their wires and are routed again.
 set before [placement_snapshot]
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin {*}[tool_hook hold_repair_options]
 detailed_placement
 set touched [changed_nets $before]
 puts "The ECO touched [llength $touched] nets, [destroy_wires $touched] of them with wires"

@@ -85,7 +85,15 @@ set macro_clock_pins {rclk wclk}
 set ctrl_clock_delay_cell BUFx4_ASAP7_75t_L
 set ctrl_clock_tolerance 5
 set ctrl_clock_delay_limit 40
-set hold_margin 5
+# Hold repair pads only the ends that miss its margin, so the margin is
+# what flat timing and sign-off find.
+set hold_margin 10
+
+# Setup repairs after the tree aim 15 ps past zero. Our extraction reads the
+# clk trunk some 12% lighter than sign-off's, and flat timing reads port
+# paths up to 7 ps worse than the top alone (run hold-1), while both must
+# keep 10 ps.
+set setup_margin 15
 
 # Routing
 set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}

@@ -282,8 +282,12 @@ Sizes. The partition outline came from its placed cell area at 62%
 utilization at RTL freeze, 127.872 x 150.660 um, and is fixed since then,
 because the top and the integration notes are built around it. The floorplan
 stage reports the utilization that a netlist gives inside it and stops above
-66%, which leaves the placement density of 0.70 room for the clock tree and
-timing repair. With the planned 70,000 cells at an average of about 0.12 um2 and
+66%, which leaves room for the clock tree and timing repair. The targets check
+holds the placed partition to 62 +/- 0.5%. Half a point is 93 um2 of the
+18,668 um2 core, or 0.8% of the placed area, which is about the spread of
+one netlist over placement settings that change nothing else. A netlist that
+grows by more, as the 2.5% after the freeze did, then shows in the check and
+must be recovered or given a new outline. With the planned 70,000 cells at an average of about 0.12 um2 and
 two macros of 281 um2, the core is about 14,500 um2, about 113 x 128 um. The
 top strip holds about 30,000 cells and six macros at a similar density, about
 55 um tall across the die. Four partitions and three 10 um channels make the

@@ -10,7 +10,7 @@ import sys
 import tomllib
 
 UTILIZATION = 62.0
-UTILIZATION_TOLERANCE = 2.0
+UTILIZATION_TOLERANCE = 0.5
 CHANNEL_LIMIT = 12.0
 CHAIN_COUNT = {"qos_channel": 8, "trencin_qos": 4}
 CHAIN_LIMIT = 1350
@@ -267,7 +267,7 @@ class Checker:
         passed = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE and same_outline
         self.report("utilization", passed,
                     f"{utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core, "
-                    f"target {UTILIZATION:.0f} +/- {UTILIZATION_TOLERANCE:.0f}, die {die_size[0]:.3f} x {die_size[1]:.3f} um, "
+                    f"target {UTILIZATION:g} +/- {UTILIZATION_TOLERANCE:g}, die {die_size[0]:.3f} x {die_size[1]:.3f} um, "
                     f"outline setting {outline[0]:g} x {outline[1]:g} um")
 
     def check_keepouts(self):

@@ -8,6 +8,12 @@ synth = "build/qos_channel/synth/netlist.v"
 def = "build/qos_channel/final.def"
 gds = "build/qos_channel/final.gds"
 
+# Workload power at TT may not rise above release 1.3 (run signoff-7), for
+# the partition; the plan's power section breaks the figure down.
+[[goal]]
+figure = "power_mw"
+max = 36.7
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qos_channel/func.sdc"]

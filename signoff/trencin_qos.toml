@@ -12,6 +12,13 @@ synth = "build/trencin_qos/synth/netlist.v"
 def = "build/trencin_qos/final.def"
 gds = "build/trencin_qos/final.gds"
 
+# Workload power at TT may not rise above release 1.3 (run signoff-7), for
+# the top, the four partitions included; the plan's power section breaks
+# the figure down.
+[[goal]]
+figure = "power_mw"
+max = 197.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trencin_qos/func.sdc"]

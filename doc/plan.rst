@@ -305,10 +305,48 @@ Power and IR drop
 -----------------
 
 The 2% static drop is shared as 0.5% inside a partition and 1.5% from the bumps
-to the partition pins. Each macro is counted at 3 mW. Our estimate of 100 to
-150 mW over the 0.1 mm2 die is 1.0 to 1.5 W/mm2. The bumps are an integration
-assumption, one VDD and one VSS every 50 um, each fed over its 16 um pad on the
-M9 straps. Clock gates on the slot and bank registers keep clock power down.
+to the partition pins. The bumps are an integration assumption, one VDD and
+one VSS every 50 um, each fed over its 16 um pad on the M9 straps. Clock gates
+on the slot and bank registers keep clock power down.
+
+On the bench's workload at TT the design draws 196.1 mW, 1.7 W/mm2 over the
+0.114 mm2 die (sign-off's report, run signoff-8). The table splits it by
+sign-off's groups. The macros' models draw 6.6 mW each on this workload,
+where the first estimate of 100 to 150 mW counted 3 mW a macro. At 3 mW a
+macro the design would draw 145.7 mW. The IR drop analysis loads each macro
+with its model's power.
+
+.. list-table:: Workload power at TT, mW
+   :header-rows: 1
+
+   * - Group
+     - Partition
+     - Top's own
+     - Design
+   * - registers
+     - 10.24
+     - 4.87
+     - 45.84
+   * - combinational logic
+     - 8.40
+     - 2.39
+     - 36.01
+   * - clock network
+     - 4.70
+     - 3.08
+     - 21.86
+   * - macros
+     - 13.20 (2)
+     - 39.60 (6)
+     - 92.41 (14)
+   * - all
+     - 36.54
+     - 49.94
+     - 196.12
+   * - of which leakage
+     - 0.45
+     - 0.81
+     - 2.62
 
 Budgets
 -------
@@ -322,6 +360,12 @@ Budgets
    * - cells, planned
      - 70,000
      - 30,000
+   * - cells, measured after synthesis
+     - 77,901
+     - 16,963
+   * - cells, measured after layout (sign-off's placed cells)
+     - 88,179
+     - 22,878 (375,594 over the design)
    * - flops, estimate
      - 10,300
      - 4,900

@@ -351,3 +351,53 @@ core.
      - 0
      - 0
      - 73%
+   * - `area-1 <area-1.rst>`__
+     - ``509be37``
+     - qos_channel
+     - GDS
+     - +17.0 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 62.9%
+   * - `area-1 <area-1.rst>`__
+     - ``509be37``
+     - trencin_qos
+     - GDS
+     - +49.9 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 73%
+   * - `hold-1 <hold-1.rst>`__
+     - ``509be37``
+     - trencin_qos
+     - GDS; flat timing
+     - +17.0 (flat)
+     - 0
+     - +10.1 (flat)
+     - 0
+     - 0
+     - 73%
+   * - `power-1 <power-1.rst>`__
+     - ``509be37``
+     - qos_channel
+     - GDS; sign-off slack, clocks, electrical and power only
+     - +22.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 62.9%
+   * - `power-1 <power-1.rst>`__
+     - ``509be37``
+     - trencin_qos
+     - GDS; sign-off slack, clocks, electrical and power only
+     - +54.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 73%

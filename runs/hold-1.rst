@@ -136,8 +136,8 @@ short and reads alike in all three.
 
 ::
 
-  global routes, both corners, FF:  clkbuf_1_0_0_clk  50.1   clkbuf_2_0_0_clk  43.7   -31.7 slack
-  extracted, FF alone:              clkbuf_1_0_0_clk  38.9   clkbuf_2_0_0_clk  29.4   127.2 slack
+  global routes, both corners, FF, one buffer:      clkbuf_1_0_0_clk  50.1   clkbuf_2_0_0_clk  43.7   -31.7 slack
+  extracted, FF alone, final layout, eight buffers: clkbuf_1_0_0_clk  38.9   clkbuf_2_0_0_clk  29.4   127.2 slack
 
 With the extracted parasitics, a session with both corners loaded gave the
 same figures as FF alone, so the corner mixing only matters on estimated

@@ -529,6 +529,11 @@ scan stage of the release 1.3 build with the flow of commit ``509be37``.
      - 396,499
      - 375,594
 
+The partition's placement at density 0.80 leaves the free room at the edges
+of the core, which the fill takes after routing:
+
+.. image:: images/qos_channel_place_area-1.png
+
 The partition's placed area falls by 195 um2 and its routed area by 306 um2
 (2.4%). The top's standard cells fall by 175 um2 (4.7%), nearly all of it in
 hold buffers. Power by group is in run power-1.

@@ -364,8 +364,8 @@ Budgets
      - 77,901
      - 16,963
    * - cells, measured after layout (sign-off's placed cells)
-     - 88,179
-     - 22,878 (375,594 over the design)
+     - 88,177
+     - 22,878 (375,586 over the design)
    * - flops, estimate
      - 10,300
      - 4,900

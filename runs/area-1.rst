@@ -510,9 +510,9 @@ scan stage of the release 1.3 build with the flow of commit ``509be37``.
    * - partition cell area after the ECO stage, macros and taps included
      - 12,613.7 um2
      - 12,308.1 um2
-   * - partition cells after the ECO stage, taps left out
-     - 92,810
-     - 88,179
+   * - partition cells after the ECO stage, taps and macros left out
+     - 92,808
+     - 88,177
    * - partition hold buffers
      - 4,359
      - 2,287
@@ -527,7 +527,7 @@ scan stage of the release 1.3 build with the flow of commit ``509be37``.
      - 1,683
    * - placed cells over both levels
      - 396,499
-     - 375,594
+     - 375,586
 
 The partition's placement at density 0.80 leaves the free room at the edges
 of the core, which the fill takes after routing:

@@ -5,7 +5,7 @@ The plan was reviewed from the requirements and the plan alone before any
 design work, and again later from the same documents. Each row below is a
 fault that was shown with a failing case. The plan and the interface
 specification carry the fix, and the last column names the test or run that
-must show it. The column "Status" gives the result in release run signoff-7
+must show it. The column "Status" gives the result in release run signoff-8
 (one ``make signoff`` of a clean checkout of the release commit) unless it
 names another run, and the models of ``make model``. "open" means the test or
 run has not passed.
@@ -97,10 +97,11 @@ First review
        as uncertainty, since a source latency also charged it to paths
        within ``ctrl_clk`` (flat hold there fell to -50.7 ps at FF).
      - Sign-off and flat timing of the crossing paths at both corners.
-     - flat timing at SS and FF: crossing paths +0.1 ps setup (SS) and
-       +32.8 ps hold (FF), with the window charged as uncertainty and, as a
+     - flat timing at SS and FF: crossing paths +85.8 ps setup (SS) and
+       +10.8 ps hold (FF), with the window charged as uncertainty and, as a
        check, as a 0 to 60 ps source latency; sign-off setup at the top
-       +12.4 ps on the same crossing
+       +54.2 ps, on a port path, since the crossings are no longer the
+       worst
    * - R9
      - The plan's top flop count left out its own port, transport and collar
        registers, so the top did not fit four chains.
@@ -117,10 +118,11 @@ First review
      - Each bump fed over its 16 um pad, clock gating, power estimated
        before the split is confirmed.
      - Sign-off's IR check at both levels.
-     - passes: 0.31% / 0.34% in the partition, 1.00% / 0.79% at the top
+     - passes: 0.35% / 0.34% in the partition, 1.39% / 1.18% at the top
        (VDD / VSS), with each macro at its model's own 6.6 mW; top power
-       197.0 mW on the workload at TT (1.7 W/mm2), over the plan's estimate
-       of 100 to 150 mW, nearly all of it in the macros' models
+       196.1 mW on the workload at TT (1.7 W/mm2), of which the macros'
+       models draw 92.4 mW (145.7 mW at the 3 mW a macro of the first
+       estimate)
    * - R11
      - LD 3's row hits keep bank 5 busy and restart tRTP before LD 7's
        precharge, so LD 7's older read never becomes eligible.
@@ -183,7 +185,7 @@ First review
      - minor
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
      - Shift-mode hold in sign-off at the fast corner.
-     - sign-off shift hold at FF: partition +12.5 ps, top +8.9 ps
+     - sign-off shift hold at FF: partition +8.2 ps, top +8.2 ps
    * - R19
      - The test bypass select in series after the macro's read data was not
        counted in the read-path budget.
@@ -266,8 +268,8 @@ Second review
        ``test_mode`` 1) joins hold repair and the flat timing script at both
        corners.
      - Flat timing in the capture view at the fast corner.
-     - sign-off capture hold at FF: partition +12.5 ps, top +8.9 ps; flat
-       timing in capture at FF +9.2 ps
+     - sign-off capture hold at FF: partition +8.2 ps, top +8.2 ps; flat
+       timing in capture at FF +10.1 ps
 
 Changes after review
 --------------------
@@ -373,8 +375,8 @@ were reviewed again from the requirements and those two documents.
      - The window is 0 to 60 ps in the specification, constraints and
        integration notes.
      - Sign-off hold on the crossing paths at the fast corner.
-     - sign-off hold at FF passes at the top (+9.7 ps worst); flat timing
-       +32.8 ps hold on the crossing paths at FF
+     - sign-off hold at FF passes at the top (+8.2 ps worst); flat timing
+       +10.8 ps hold on the crossing paths at FF (clk to ctrl_clk)
 
 The same review asked the specification to settle several outcomes: the class
 and subchannel of a miss, which responses a counter read includes, counter

@@ -312,7 +312,7 @@ pins that each signal reaches, the clocks, and for every chain its scan input
 and output, its length in scan flops (its shift cycles), whether it inverts,
 its lockup latches and the clock domains from ``scan_in``, then a list of the
 lockup latches. An inverting chain gives out the
-complement of what went in. The chains of the layouts of run signoff-7, as
+complement of what went in. The chains of the layouts of run signoff-8, as
 their descriptions read:
 
 .. list-table::
@@ -345,7 +345,7 @@ Power
 
 The IR-drop analysis assumes one VDD and one VSS bump every 50 um over the die,
 each fed over its 16 um pad on the M9 straps, and at least 3 mW in each macro.
-The macros' models draw 6.6 mW each on the power workload (run signoff-7),
+The macros' models draw 6.6 mW each on the power workload (run signoff-8),
 so each macro is loaded with its model's own power and nothing is added. The
 2% static drop is shared as 0.5% inside a partition and 1.5% from the bumps to
 the partition pins. All IR figures rest on the macros' models and are estimates.
@@ -363,7 +363,7 @@ The bump grid leaves the last 36 um at the east end without a VDD bump and the
 first 35 um at the west end without a VSS bump. The top places each completion
 FIFO 12.5 um from a VDD bump and from a VSS bump.
 
-.. list-table:: Static IR drop in run signoff-7, estimates
+.. list-table:: Static IR drop in run signoff-8, estimates
    :header-rows: 1
 
    * - Level
@@ -372,15 +372,16 @@ FIFO 12.5 um from a VDD bump and from a VSS bump.
      - Limit
      - Worst drop
    * - ``qos_channel``
-     - 0.31%
+     - 0.35%
      - 0.34%
      - 0.5%
-     - VDD under the east payload macro, VSS in the middle of the core
+     - standard cells, VDD near the south edge and VSS in the north-east
+       quarter of the core
    * - ``trencin_qos``
-     - 1.00%
-     - 0.79%
+     - 1.39%
+     - 1.18%
      - 1.5%
-     - a clock buffer between the two statistics macros
+     - the clock buffer of the bytes statistics macro, at its west side
 
 Each strip macro has M7 straps of its own over it, joined to the M8 mesh.
 Before they were added, one completion FIFO took its current from an M7 strap
@@ -554,7 +555,7 @@ clock-to-output of ``cmd_valid`` 3 ps later, the hold of ``req_valid`` 3 ps lowe
 and the setup of ``cpl_valid`` 12 ps higher) and passes only if the check then
 fails on exactly those eight figures.
 
-.. list-table:: Views of the signoff-7 partition against its routed timing, worst figure of each group (make check-views)
+.. list-table:: Views of the signoff-8 partition against its routed timing, worst figure of each group (make check-views)
    :header-rows: 1
 
    * - Corner
@@ -567,25 +568,25 @@ fails on exactly those eight figures.
      - inputs and outputs on ``clk``
      - 0.01 optimistic
      - 0.01 optimistic
-     - 0.40 pessimistic
-     - 0.30 pessimistic
+     - 0.48 pessimistic
+     - 0.32 pessimistic
    * - SS
      - scan and test ports
+     - 0.01 pessimistic
      - 0.00
-     - 0.00
-     - 3.87 pessimistic
-     - 0.37 pessimistic
+     - 0.53 pessimistic
+     - 0.45 pessimistic
    * - FF
      - inputs and outputs on ``clk``
      - 0.01 optimistic
-     - 0.00
-     - 0.26 pessimistic
-     - 0.20 pessimistic
+     - 0.01 optimistic
+     - 0.31 pessimistic
+     - 0.19 pessimistic
    * - FF
      - scan and test ports
-     - 0.00
-     - 0.00
-     - 2.38 pessimistic
-     - 0.25 pessimistic
+     - 0.01 optimistic
+     - 0.01 optimistic
+     - 0.37 pessimistic
+     - 0.26 pessimistic
 
 All figures are in ps. The TT view is not checked.

@@ -116,13 +116,10 @@ as the targets check counts them, over the partition's core of 18,668.2 um2.
 The partition's placed area rises from 11,345.8 um2 after the scan swap
 (60.8% of the core) to 11,938.7 um2 (64.0%) in the placement stage. Most of
 that comes from the 9,509 buffers named as setup repair buffers at placement,
-613.0 um2. The placement log shows where they come from: the timing-driven
-placer runs two repair passes of its own on the half-spread placement, and
-keeps what they add::
-
-  [INFO GPL-0107] Timing-driven: repair_design delta area: 580.590 um^2 (+5.45%)
-  [INFO GPL-0107] Timing-driven: repair_design delta area: 7.246 um^2 (+0.06%)
-  [INFO GPL-1013] Total timing-driven delta area: 587.84 (+5.52%)
+613.0 um2. The placement log shows where they come from. The timing-driven
+placer runs two repair passes of its own on the half-spread placement and
+keeps what they add: 580.6 um2 (+5.45%) in the first pass and 7.2 um2 in the
+second, 587.8 um2 (+5.52%) in all.
 
 The setup repair after the scan chains then added only 0.5% more, but resized
 80,938 cells on the way. After placement the tree adds 995 cells (262.8 um2),

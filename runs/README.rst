@@ -401,3 +401,23 @@ core.
      - 0
      - 0
      - 73%
+   * - `signoff-8 <signoff-8.rst>`__
+     - ``a97d73a``
+     - qos_channel
+     - GDS, sign-off
+     - +22.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 11,676 um2, 62.9%
+   * - `signoff-8 <signoff-8.rst>`__
+     - ``a97d73a``
+     - trencin_qos
+     - GDS, sign-off
+     - +54.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 73%

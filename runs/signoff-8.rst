@@ -140,3 +140,7 @@ the renewed ``runs/signoff.csv``::
   SIGNOFF PASS trencin_qos: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The pending list's two rows are aims of our own, which sign-off does not read.
+
+A fresh clone of ``9858e9b``, with the documents of this release, then ran
+``.ci/run`` with an empty ``HOME`` and a bare ``PATH``, alone on the machine:
+22 passed, 0 failed, in 37 minutes.

@@ -360,7 +360,7 @@ collar-map-case: build/trencin_qos/routed/netlist.v build/qos_channel/routed/net
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run signoff/$(level).toml))
 
 OWN_CHECKS := flat-timing scan-sim-trencin_qos scan-capture-qos_channel scan-capture-trencin_qos bist-gate reset-sim \
-  equiv-route-qos_channel equiv-route-trencin_qos check-views bist-faults bist-modes handoff queue-share
+  equiv-route-qos_channel equiv-route-trencin_qos check-views check-view-arcs bist-faults bist-modes handoff queue-share
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=

@@ -415,7 +415,7 @@ from the level's folder.
      - the abstract
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - both
-     - the timing views, one session a corner (see Partition timing views)
+     - the timing views, one session a corner (see Timing views)
    * - ``constraints/LEVEL/func.sdc``
      - both
      - traffic
@@ -456,8 +456,8 @@ uncommitted changes. The ``flow.sdc`` and ``scan.sdc`` of each level source
 ``/opt/signoff/sdc.tcl`` for their port budgets, and that file is not part of
 the hand-off.
 
-Partition timing views
-----------------------
+Timing views
+------------
 
 The top sees each ``qos_channel`` copy through the partition's abstract LEF and
 one Liberty view for each of the SS, TT and FF corners. Each view is written in
@@ -505,6 +505,15 @@ Three groups of ports have fewer arcs than the table shows:
   tie-low cell, so these ports have no arcs at all.
 * No path runs from an input straight to an output, so the views have no
   combinational arcs.
+
+The top's views are written in the same way, from the routed and repaired
+top, with each partition linked through its view of the same corner. Their
+constraints are read as sign-off reads them, without the flow's layout-only
+cut of the test pins' setup, so ``scan_en``, ``test_mode`` and ``scan_in`` have
+setup and hold arcs like every other input. Only these ports of the top have
+no arcs: ``req_data[79:76]``, ``axil_wstrb`` and bits 1:0 of ``axil_awaddr`` and
+``axil_araddr``, which the block ignores, and ``rsp_data[39:34]`` and
+``cmdN_data[47:31]``, which are driven by tie-low cells.
 
 The late clock-to-output arcs are built as if every input of the partition
 had the largest slew of the tables (320 ps). This matters only where an output
@@ -590,3 +599,11 @@ fails on exactly those eight figures.
      - 0.26 pessimistic
 
 All figures are in ps. The TT view is not checked.
+
+``make check-view-arcs`` reads the SS, TT and FF views of both levels and
+fails unless every input but a clock has a setup and a hold arc and every
+output a clock-to-output arc, apart from the ports listed in the previous
+section. A listed port that has arcs after all fails it too.
+``make check-view-arcs-case`` removes the setup arcs of ``scan_in[5]`` from a
+copy of the top's SS view and passes only if the check then fails on exactly
+that port.

@@ -53,9 +53,12 @@ close $copy
 
 # Routed clocks and wires
 # The wires go in before the SDC, so that the port budgets count from the
-# built tree's mean arrival.
+# built tree's mean arrival. The constraints are read as sign-off reads them,
+# without the layout-only cut of the test pins' setup, so that the views keep
+# the setup arcs of scan_en, test_mode and the scan inputs.
 read_spef $spef
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) views
 read_sdc $views_dir/views.sdc
 set_propagated_clock [all_clocks]
 

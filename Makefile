@@ -18,7 +18,7 @@ SLVT_LIMIT := 35
 FILE_LIST := rtl/files.f
 
 .DEFAULT_GOAL := synth
-.PHONY: synth place route final equiv images signoff bench bench-four-state designs ci
+.PHONY: synth place route final equiv images signoff bench bench-slots48 bench-four-state designs ci
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) place-$(level) route-$(level) final-$(level) equiv-$(level) images-$(level) signoff-$(level))
 
 synth: synth-$(LEVEL)
@@ -379,6 +379,9 @@ signoff: final-trencin_qos
 
 bench:
 	tb/run_bench.sh
+
+bench-slots48:
+	SLOTS=48 tb/run_bench.sh
 
 queue-share:
 	tb/run_share.sh

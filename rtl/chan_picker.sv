@@ -63,7 +63,8 @@ module chan_picker
 
   assign assert_armed = reset_cycles == 4'd8;
 
-  localparam int HALF = NUM_SLOTS / 2;
+  // The upper half is one slot short when NUM_SLOTS is odd.
+  localparam int HALF = (NUM_SLOTS + 1) / 2;
 
   logic [2:0] rank_q [NUM_SLOTS];
   logic [7:1] present_low_q;
@@ -91,7 +92,10 @@ module chan_picker
         logic [HALF-1:0] ranked_high;
         for (int i = 0; i < HALF; i++) begin
           ranked_low[i] = rank[i] == 3'(r);
-          ranked_high[i] = rank[HALF+i] == 3'(r);
+          ranked_high[i] = 1'b0;
+          if (HALF + i < NUM_SLOTS) begin
+            ranked_high[i] = rank[HALF+i] == 3'(r);
+          end
         end
         present_low_q[r] <= |ranked_low;
         present_high_q[r] <= |ranked_high;
@@ -174,7 +178,7 @@ module chan_picker
   logic                 low_half;
   logic                 any;
   logic                 any_ranked;
-  logic [NUM_SLOTS-1:0] request;
+  logic [2*HALF-1:0]    request;
 
   always_comb begin
     top = '0;
@@ -189,8 +193,8 @@ module chan_picker
     end
     low_half = |(top & present_low_q);
     any = top != '0;
+    request = '0;
     for (int i = 0; i < NUM_SLOTS; i++) begin
-      request[i] = 1'b0;
       for (int r = 1; r <= 7; r++) begin
         request[i] = request[i] | (top[r] && rank_q[i] == 3'(r));
       end
@@ -205,11 +209,14 @@ module chan_picker
   logic [HALF-1:0]        onehot [2];
   logic [SLOT_BITS-2:0]   half_index [2];
   logic [FIELD_BITS-1:0]  half_picked [2];
-  logic [FIELD_BITS-1:0]  fields [NUM_SLOTS];
+  logic [FIELD_BITS-1:0]  fields [2*HALF];
   logic [SLOT_BITS-1:0]   index;
   logic [FIELD_BITS-1:0]  picked;
 
   always_comb begin
+    for (int i = 0; i < 2 * HALF; i++) begin
+      fields[i] = '0;
+    end
     for (int i = 0; i < NUM_SLOTS; i++) begin
       fields[i] = {slot_op[i] == CMD_ACT, slot_op[i] == CMD_PRE, slot_op[i] == CMD_RD, slot_op[i] == CMD_WR,
                    slot_bg[i], slot_bank[i], slot_row[i], slot_tag[i], slot_queue[i], slot_gen[i]};
@@ -245,7 +252,7 @@ module chan_picker
     end
   end
 
-  assign index = low_half ? {1'b0, half_index[0]} : {1'b1, half_index[1]};
+  assign index = low_half ? SLOT_BITS'(half_index[0]) : SLOT_BITS'(HALF) + SLOT_BITS'(half_index[1]);
   assign picked = low_half ? half_picked[0] : half_picked[1];
 
   // The command travels decoded through the multiplexer, so that the flags

@@ -123,7 +123,8 @@ module chan_record
     end else begin
       rec_valid <= reading_q;
       if (reading_q) begin
-        rec_data <= {payload[34:20], reading_bits_q[3], reading_slot_q, reading_bits_q[2:0], payload[19:0]};
+        rec_data <= {payload[34:20], reading_bits_q[3], 7'(reading_slot_q), reading_bits_q[2:0],
+                     payload[19:0]};
       end else begin
         rec_data <= '0;
       end

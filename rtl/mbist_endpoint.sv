@@ -3,22 +3,24 @@
 // steps both payload collars through March C- with one sequencer. Every run
 // command is answered with exactly one status word (start bit, done, fail A,
 // fail B), sent when the March finishes or, with done low, when it is aborted.
-module mbist_endpoint (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       mbist_in,
-  output logic       mbist_out,
-  output logic       busy,
-  output logic       bist_sel,
-  output logic       bist_rd,
-  output logic       bist_wr,
-  output logic [6:0] bist_addr,
-  output logic       bist_value,
-  output logic       bist_checker,
-  output logic       bist_check,
-  output logic       bist_clear,
-  input  logic       fail_a,
-  input  logic       fail_b
+module mbist_endpoint #(
+  parameter int DEPTH = 128
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     mbist_in,
+  output logic                     mbist_out,
+  output logic                     busy,
+  output logic                     bist_sel,
+  output logic                     bist_rd,
+  output logic                     bist_wr,
+  output logic [$clog2(DEPTH)-1:0] bist_addr,
+  output logic                     bist_value,
+  output logic                     bist_checker,
+  output logic                     bist_check,
+  output logic                     bist_clear,
+  input  logic                     fail_a,
+  input  logic                     fail_b
 );
 
   logic       in_q;
@@ -79,7 +81,7 @@ module mbist_endpoint (
   assign seq_start = run_command_q && !running_q && !sending;
 
   mbist_seq #(
-    .DEPTH(128)
+    .DEPTH(DEPTH)
   ) u_seq (
     .clk(clk),
     .rst_n(rst_n),

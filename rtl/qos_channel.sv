@@ -20,7 +20,7 @@ module qos_channel
   output logic [REC_BITS-1:0]      rec_data,
   input  logic                     rec_credit,
   input  logic                     free_valid,
-  input  logic [SLOT_BITS-1:0]     free_slot,
+  input  logic [6:0]               free_slot,
   input  logic                     qos_valid,
   input  logic [4:0]               qos_queue,
   input  logic [QUANTUM_BITS-1:0]  qos_quantum,
@@ -48,7 +48,7 @@ module qos_channel
   logic [CPL_BITS-1:0]      cpl_q;
   logic                     rec_credit_q;
   logic                     free_valid_q;
-  logic [SLOT_BITS-1:0]     free_slot_q;
+  logic [6:0]               free_slot_q;
   logic                     qos_valid_q;
   logic [4:0]               qos_queue_q;
   logic [QUANTUM_BITS-1:0]  qos_quantum_q;
@@ -199,7 +199,7 @@ module qos_channel
   // allocated last.
   localparam int LOW_BITS = 3;
   localparam int LOW_LINES = 2 ** LOW_BITS;
-  localparam int HIGH_LINES = NUM_SLOTS / LOW_LINES;
+  localparam int HIGH_LINES = (NUM_SLOTS + LOW_LINES - 1) / LOW_LINES;
 
   logic [NUM_SLOTS-1:0]  alloc;
   logic [NUM_SLOTS-1:0]  fresh;
@@ -383,9 +383,9 @@ module qos_channel
   assign init_capped = (qos_valid_q && qos_queue_q == req_queue) ? qos_cap_q : capped[req_queue];
 
   // completions and releases
-  logic                 cpl_slot_gen;
-  logic                 cpl_error;
-  logic [SLOT_BITS-1:0] cpl_slot;
+  logic       cpl_slot_gen;
+  logic       cpl_error;
+  logic [6:0] cpl_slot;
 
   assign cpl_slot = cpl_q[6:0];
   assign cpl_slot_gen = cpl_q[7];
@@ -463,14 +463,14 @@ module qos_channel
       .queue_index(slot_queue[i]),
       .gen(slot_gen[i]),
       .write(slot_write[i]),
-      .cpl_self(cpl_valid_q && cpl_slot == SLOT_BITS'(i)),
+      .cpl_self(cpl_valid_q && cpl_slot == 7'(i)),
       .cpl_gen(cpl_slot_gen),
       .cpl_error(cpl_error),
       .cpl_accept(slot_accept[i]),
       .record_self(slot_record[i]),
       .done(slot_done[i]),
       .error(slot_error[i]),
-      .free_self(free_valid_q && free_slot_q == SLOT_BITS'(i)),
+      .free_self(free_valid_q && free_slot_q == 7'(i)),
       .release_slot(slot_released[i]),
       .free(slot_free[i]),
       .cap_valid(qos_valid_q),
@@ -655,16 +655,16 @@ module qos_channel
   end
 
   // payload macros and their BIST
-  logic       bist_sel;
-  logic       bist_rd;
-  logic       bist_wr;
-  logic [6:0] bist_addr;
-  logic       bist_value;
-  logic       bist_checker;
-  logic       bist_check;
-  logic       bist_clear;
-  logic       bist_fail_a;
-  logic       bist_fail_b;
+  logic                             bist_sel;
+  logic                             bist_rd;
+  logic                             bist_wr;
+  logic [$clog2(PAYLOAD_DEPTH)-1:0] bist_addr;
+  logic                             bist_value;
+  logic                             bist_checker;
+  logic                             bist_check;
+  logic                             bist_clear;
+  logic                             bist_fail_a;
+  logic                             bist_fail_b;
 
   sram_1r1w #(
     .DEPTH(PAYLOAD_DEPTH),
@@ -712,7 +712,9 @@ module qos_channel
     .bist_fail(bist_fail_b)
   );
 
-  mbist_endpoint u_mbist (
+  mbist_endpoint #(
+    .DEPTH(PAYLOAD_DEPTH)
+  ) u_mbist (
     .clk(clk),
     .rst_n(rst_q),
     .mbist_in(mbist_in),

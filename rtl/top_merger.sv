@@ -37,14 +37,14 @@ module top_merger
   output logic                                  take_write,
   output logic                                  take_error,
   output logic [1:0]                            take_channel,
-  output logic [SLOT_BITS-1:0]                  take_slot,
+  output logic [6:0]                            take_slot,
   output logic [TIME_BITS-1:0]                  take_latency
 );
 
   // response fields, as on rsp_data[33:0]
   typedef struct packed {
     logic                 gen;
-    logic [SLOT_BITS-1:0] slot;
+    logic [6:0]           slot;
     logic [1:0]           channel;
     logic                 error;
     logic                 write;

@@ -208,7 +208,7 @@ module trencin_qos
   logic                                  take_write;
   logic                                  take_error;
   logic [1:0]                            take_channel;
-  logic [SLOT_BITS-1:0]                  take_slot;
+  logic [6:0]                            take_slot;
   logic [TIME_BITS-1:0]                  take_latency;
   logic [NUM_QUEUES-1:0]                 cap;
 
@@ -458,7 +458,7 @@ module trencin_qos
   logic [NUM_CHANNELS-1:0][REC_BITS-1:0]       chan_rec_data;
   logic [NUM_CHANNELS-1:0]                     chan_rec_credit;
   logic [NUM_CHANNELS-1:0]                     chan_free_valid;
-  logic [NUM_CHANNELS-1:0][SLOT_BITS-1:0]      chan_free_slot;
+  logic [NUM_CHANNELS-1:0][6:0]                chan_free_slot;
   logic [NUM_CHANNELS-1:0]                     chan_qos_valid;
   logic [NUM_CHANNELS-1:0][4:0]                chan_qos_queue;
   logic [NUM_CHANNELS-1:0][QUANTUM_BITS-1:0]   chan_qos_quantum;

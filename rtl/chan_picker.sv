@@ -1,10 +1,11 @@
 // Pick stage of the subchannel whose eligibility was registered last cycle.
-// Each eligible slot carries a rank from 1 to 6, or 7 while its capped queue
-// is not the chosen one (see the slot). We take the lowest slot of the
-// highest rank from 6 down to 1, unless the refresh candidate is forced or no
-// such slot is eligible, and a rank 7 slot only when neither is left. The
-// picked slot index addresses payload A directly, so its column and write
-// buffer are read at the same edge that loads the pick register.
+// Each eligible slot carries a rank from 1 to 6, or 7 for a capped queue's
+// slot while the choice is on the uncapped queues (see the slot). We take the
+// lowest slot of the highest rank from 6 down to 1, unless the refresh
+// candidate is forced or no such slot is eligible, and a rank 7 slot only when
+// neither is left. The picked slot index addresses payload A directly, so its
+// column and write buffer are read at the same edge that loads the pick
+// register.
 module chan_picker
   import qos_pkg::*;
 (
@@ -13,6 +14,7 @@ module chan_picker
   input  logic                 phase,
 
   input  logic [2:0]           rank [NUM_SLOTS],
+  input  logic [NUM_SLOTS-1:0] backlog,
   output logic [NUM_QUEUES-1:0] eligible_queues,
   input  logic                 refresh_valid,
   input  logic                 refresh_forced,
@@ -110,45 +112,38 @@ module chan_picker
     refresh_bank_q <= refresh_bank;
   end
 
-  // Queues with an eligible slot, for the queue choice. We look at eight
-  // queues in each pick cycle and at each group on two visits of a
-  // subchannel in a row, so each subchannel's view is renewed every sixteen
-  // cycles. Under row hits tCCD_S lets a subchannel issue a column command
-  // only on every other visit, so a single look would miss every queue on
-  // the idle visits. The first look is therefore kept aside, and the group's
-  // view changes only at the second look, to the queues seen on either.
-  // The views and first looks of the subchannel in phase and of the other
-  // swap at every edge, like the deficits.
-  logic [2:0]            step_q;
+  // Queues with work waiting, for the queue choice. A queue counts while it
+  // has a queued slot of the subchannel at order count zero, whether or not
+  // that slot may issue in this pick. Momentary eligibility flickers with the
+  // bank group windows, and a look in a fixed phase to them would miss a
+  // queue for good. We look at eight queues in each cycle and each
+  // subchannel sees every group once in eight cycles. The views of the
+  // subchannel in phase and of the other swap at every edge, like the
+  // deficits.
+  logic [1:0]            step_q;
   logic [1:0]            group;
   logic [NUM_QUEUES-1:0] current_queues_q;
   logic [NUM_QUEUES-1:0] other_queues_q;
   logic [NUM_QUEUES-1:0] seen_queues;
-  logic [7:0]            current_look_q;
-  logic [7:0]            other_look_q;
-  logic [7:0]            look;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_q <= '0;
     end else if (phase) begin
-      step_q <= step_q + 3'd1;
+      step_q <= step_q + 2'd1;
     end
   end
 
-  assign group = step_q[2:1];
+  assign group = step_q;
 
   always_comb begin
     seen_queues = other_queues_q;
     for (int k = 0; k < 8; k++) begin
       logic [NUM_SLOTS-1:0] member;
       for (int i = 0; i < NUM_SLOTS; i++) begin
-        member[i] = rank_q[i] != 3'd0 && slot_queue[i] == {group, 3'(k)};
+        member[i] = backlog[i] && slot_queue[i] == {group, 3'(k)};
       end
-      look[k] = |member;
-      if (step_q[0]) begin
-        seen_queues[{group, 3'(k)}] = look[k] || other_look_q[k];
-      end
+      seen_queues[{group, 3'(k)}] = |member;
     end
   end
 
@@ -156,13 +151,9 @@ module chan_picker
     if (!rst_n) begin
       current_queues_q <= '0;
       other_queues_q <= '0;
-      current_look_q <= '0;
-      other_look_q <= '0;
     end else begin
       current_queues_q <= seen_queues;
       other_queues_q <= current_queues_q;
-      current_look_q <= look;
-      other_look_q <= current_look_q;
     end
   end
 

@@ -1,7 +1,7 @@
 // Queue choice of both subchannels by deficit round robin over the 32 queues.
-// In a subchannel's eligibility cycle we choose among the queues that had an
-// eligible slot in its recent eligibility, uncapped ones first and capped
-// ones only when no uncapped queue is eligible. The choice stays on the
+// In a subchannel's eligibility cycle we choose among the queues that the
+// picker's view shows with work waiting, uncapped ones first and capped ones
+// only when no uncapped queue is in the view. The choice stays on the
 // previous one while its deficit is positive, and otherwise goes to the next
 // queue with a positive deficit. When no queue of that class is positive, a
 // round begins in the same cycle: every queue adds its quantum times a power
@@ -29,7 +29,8 @@ module chan_queues
   input  logic [4:0]              charge_queue,
 
   output logic                    choice_valid,
-  output logic [4:0]              choice
+  output logic [4:0]              choice,
+  output logic                    choice_capped
 );
 
   localparam int DEFICIT_MAX = 2 ** (DEFICIT_BITS - 1) - 1;
@@ -47,6 +48,8 @@ module chan_queues
   logic                           other_valid_q;
   logic [4:0]                     current_choice_q;
   logic [4:0]                     other_choice_q;
+  logic                           current_capped_q;
+  logic                           other_capped_q;
 
   // quantum and cap table
   always_ff @(posedge clk) begin
@@ -170,6 +173,8 @@ module chan_queues
       other_choice_q <= '0;
       current_shift_q <= '0;
       other_shift_q <= '0;
+      current_capped_q <= 1'b0;
+      other_capped_q <= 1'b0;
     end else begin
       current_valid_q <= other_valid_q;
       current_choice_q <= other_choice_q;
@@ -181,11 +186,14 @@ module chan_queues
       end
       current_shift_q <= other_shift_q;
       other_shift_q <= round_shift;
+      current_capped_q <= other_capped_q;
+      other_capped_q <= next_valid && uncapped_eligible == '0;
     end
   end
 
   assign choice_valid = current_valid_q;
   assign choice = current_choice_q;
+  assign choice_capped = current_capped_q;
 
   // Deficits. The subchannel in phase is charged for the column command in
   // the event register and takes its round, if one begins, at the same edge.

@@ -36,6 +36,7 @@ module chan_slot
   output logic                peer_hit,
   output logic [6:0]          count,
   output logic                queued,
+  output logic                backlog,
   input  logic                fresh,
   input  logic                fresh_hit,
   input  logic [4:0]          fresh_wait,
@@ -69,6 +70,7 @@ module chan_slot
   input  logic                urgent_closed,
   input  logic                choice_valid,
   input  logic [4:0]          choice,
+  input  logic                choice_capped,
   input  logic                write_mode,
   output logic [2:0]          rank,
 
@@ -147,6 +149,9 @@ module chan_slot
   logic       field_clk;
 
   assign queued = state_q == QUEUED;
+
+  // Work of its queue on the subchannel that the picker looks at this cycle
+  assign backlog = queued && count_q == 7'd0 && sub_q != phase;
 
   // request fields, loaded only at allocation
   clock_gate u_field_gate (
@@ -352,11 +357,14 @@ module chan_slot
 
   // Rank for the pick: column commands in the subchannel's current direction
   // first, then those that turn it around, then ACT and PRE; the chosen queue
-  // before the other uncapped queues at each step. Rank 7 marks a slot of a
-  // capped queue that is eligible while another queue is chosen, which the
-  // picker takes only when no other slot and no refresh is left. While
-  // the subchannel has an urgent slot, rank 6 is its alone, and the column
-  // commands left all go its way, so they share ranks 5 and 4.
+  // before the other uncapped queues at each step. A capped queue's slot
+  // takes rank 7, which the picker serves only when no other slot and no
+  // refresh is left, unless the choice itself went to a capped queue. Then
+  // every uncapped slot ranks from 6 to 4 and the chosen capped queue from 3
+  // to 1 below them, so that a capped queue never passes an uncapped queue's
+  // eligible command. While the subchannel has an urgent slot, rank 6 is its
+  // alone, and the column commands left all go its way, so they share a
+  // rank.
   logic same_direction;
   logic uncapped;
 
@@ -369,20 +377,22 @@ module chan_slot
       rank = 3'd7;
       if (urgent_active && urgent_self) begin
         rank = 3'd6;
-      end else if (urgent_active && hit) begin
-        if (in_choice || uncapped) begin
+      end else if (choice_capped) begin
+        if (uncapped) begin
+          rank = (hit && same_direction && !urgent_active) ? 3'd6 : hit ? 3'd5 : 3'd4;
+        end else if (in_choice) begin
+          rank = (hit && same_direction && !urgent_active) ? 3'd3 : hit ? 3'd2 : 3'd1;
+        end
+      end else if (uncapped) begin
+        if (urgent_active && hit) begin
           rank = in_choice ? 3'd5 : 3'd4;
-        end
-      end else if (hit && same_direction) begin
-        if (in_choice || uncapped) begin
+        end else if (hit && same_direction) begin
           rank = in_choice ? 3'd6 : 3'd5;
-        end
-      end else if (hit) begin
-        if (in_choice || uncapped) begin
+        end else if (hit) begin
           rank = in_choice ? 3'd4 : 3'd3;
+        end else begin
+          rank = in_choice ? 3'd2 : 3'd1;
         end
-      end else if (in_choice || uncapped) begin
-        rank = in_choice ? 3'd2 : 3'd1;
       end
     end
   end

@@ -177,6 +177,7 @@ module qos_channel
   logic [NUM_SLOTS-1:0] slot_match;
   logic [NUM_SLOTS-1:0] slot_peer_hit;
   logic [NUM_SLOTS-1:0] slot_queued;
+  logic [NUM_SLOTS-1:0] slot_backlog;
   logic [NUM_SLOTS-1:0] slot_accept;
   logic [NUM_SLOTS-1:0] slot_released;
   logic [NUM_SLOTS-1:0] slot_scan_hit;
@@ -375,6 +376,7 @@ module qos_channel
   logic [4:0]            urgent_index [2];
   logic                  choice_valid;
   logic [4:0]            choice;
+  logic                  choice_capped;
   logic [NUM_QUEUES-1:0] capped;
   logic                  bist_busy;
   logic                  scan_sub;
@@ -422,6 +424,7 @@ module qos_channel
       .peer_hit(slot_peer_hit[i]),
       .count(slot_count[i]),
       .queued(slot_queued[i]),
+      .backlog(slot_backlog[i]),
       .fresh(fresh[i]),
       .fresh_hit(fresh_hit_q),
       .fresh_wait(fresh_wait_q),
@@ -453,6 +456,7 @@ module qos_channel
       .urgent_closed(urgent_closed),
       .choice_valid(choice_valid),
       .choice(choice),
+      .choice_capped(choice_capped),
       .write_mode(write_mode),
       .rank(slot_rank[i]),
       .op(slot_op[i]),
@@ -538,7 +542,8 @@ module qos_channel
     .charge(column_event),
     .charge_queue(pick_queue),
     .choice_valid(choice_valid),
-    .choice(choice)
+    .choice(choice),
+    .choice_capped(choice_capped)
   );
 
   chan_urgent u_urgent (
@@ -572,6 +577,7 @@ module qos_channel
     .rst_n(rst_q),
     .phase(phase_q),
     .rank(slot_rank),
+    .backlog(slot_backlog),
     .eligible_queues(eligible_queues),
     .refresh_valid(refresh_valid),
     .refresh_forced(refresh_forced),

@@ -1,11 +1,13 @@
 // Urgent slot of each subchannel for the age bound.
 // A scan finds the largest age among a subchannel's queued slots at order
-// count zero, one bit every two cycles from the top, then the lowest slot with
-// that age, and then makes it urgent if that age has reached the age limit.
-// The slot stays urgent until its column command leaves. The scans alternate
-// between the subchannels, so each urgent slot is renewed every 28 cycles.
-// Its bank and direction go out with it, so that the other slots can keep
-// away from what would delay it.
+// count zero, one bit every two cycles from the top, then the first slot with
+// that age from the subchannel's start slot on, and makes it urgent if that
+// age has reached the age limit. The scans alternate between the subchannels
+// every 14 cycles and only fill a subchannel that has no urgent slot. The slot
+// stays urgent until its column command leaves, and the start slot then moves
+// past it, so slots whose ages have saturated take their turns in slot order.
+// The urgent slot's bank and direction go out with it, so that the other slots
+// can keep away from what would delay it.
 module chan_urgent
   import qos_pkg::*;
 (
@@ -50,17 +52,33 @@ module chan_urgent
   logic                 write_q [2];
 
   logic                 any_hit;
-  logic [SLOT_BITS-1:0] first_hit;
+  logic [SLOT_BITS:0]   first_hit;
   logic                 promote;
   logic                 leaves;
 
   assign scan_sub = sub_q;
   assign scan_age = scan_age_q;
 
+  // First hit at or after the start slot, else the first hit. Each half is
+  // padded to a power of two, so the low index bits name the slot.
+  localparam int SPAN = 2 ** SLOT_BITS;
+
+  logic [SLOT_BITS-1:0] start_q [2];
+  logic [SPAN-1:0]      from_start;
+  logic [SPAN-1:0]      all_hits;
+
+  always_comb begin
+    for (int i = 0; i < SPAN; i++) begin
+      from_start[i] = SLOT_BITS'(i) >= start_q[sub_q];
+    end
+  end
+
+  assign all_hits = SPAN'(scan_hits);
+
   chan_index_tree #(
-    .WIDTH(NUM_SLOTS)
+    .WIDTH(2 * SPAN)
   ) u_first (
-    .request(scan_hits),
+    .request({all_hits, all_hits & from_start}),
     .any(any_hit),
     .index(first_hit)
   );
@@ -115,7 +133,7 @@ module chan_urgent
   always_ff @(posedge clk) begin
     if (step_q == FIND_STEP) begin
       found_q <= any_hit && age_limit != '0 && best_q >= age_limit;
-      found_slot_q <= first_hit;
+      found_slot_q <= first_hit[SLOT_BITS-1:0];
     end
   end
 
@@ -143,16 +161,22 @@ module chan_urgent
 
   logic                 next_valid [2];
   logic [SLOT_BITS-1:0] next_slot [2];
+  logic                 taking [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_sub
+    logic served;
+    logic kept;
+
+    assign served = column_event && phase == 1'(s) && event_slot == slot_q[s];
+    assign kept = valid_q[s] && !served && age_limit != '0;
+    assign taking[s] = step_q == PROMOTE_STEP && sub_q == 1'(s) && !kept && promote;
+
     always_comb begin
-      next_valid[s] = valid_q[s];
+      next_valid[s] = kept;
       next_slot[s] = slot_q[s];
-      if (step_q == PROMOTE_STEP && sub_q == 1'(s)) begin
-        next_valid[s] = promote;
+      if (taking[s]) begin
+        next_valid[s] = 1'b1;
         next_slot[s] = found_slot_q;
-      end else if (column_event && phase == 1'(s) && event_slot == slot_q[s]) begin
-        next_valid[s] = 1'b0;
       end
     end
 
@@ -166,12 +190,21 @@ module chan_urgent
       end
     end
 
+    // start slot of the next turn
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        start_q[s] <= '0;
+      end else if (valid_q[s] && served) begin
+        start_q[s] <= slot_q[s] + 1'b1;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bg_q[s] <= '0;
         bank_q[s] <= '0;
         write_q[s] <= 1'b0;
-      end else if (step_q == PROMOTE_STEP && sub_q == 1'(s) && promote) begin
+      end else if (taking[s]) begin
         bg_q[s] <= found_bg;
         bank_q[s] <= found_bank;
         write_q[s] <= found_write;
@@ -189,7 +222,7 @@ module chan_urgent
   logic                 phase_write_q;
   logic                 promoting;
 
-  assign promoting = step_q == PROMOTE_STEP && sub_q == ~phase && promote;
+  assign promoting = taking[~phase];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -4,13 +4,15 @@
 // four partitions over their serial links. The run ends when both local
 // sequencers and all four status words are in. An abort stops the local
 // sequencers at once and sends the abort command, and the run then ends when
-// every partition has answered, so no status word is left in flight.
+// every partition has answered, so no status word is left in flight. A start
+// is ignored from the run's start to the end of the clear pass that follows.
 module mbist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
   input  logic        abort,
   input  logic        idle,
+  input  logic        clearing,
   output logic        hold_traffic,
   output logic        busy,
   output logic        done,
@@ -52,6 +54,7 @@ module mbist_ctrl (
   logic       launched_q;
   logic       abort_due_q;
   logic       aborted_q;
+  logic       run_clear_q;
   logic [15:0] run_cycles_q;
   logic [5:0] pending_q;
   logic [2:0] command_q;
@@ -67,7 +70,9 @@ module mbist_ctrl (
   logic       stats_done;
 
   // run control
-  assign begin_run = !busy_q && start && !abort;
+  // The clear pass starts one edge after the end pulse, and run_clear_q
+  // tells it from the clear pass after a core reset, which takes a start.
+  assign begin_run = !busy_q && !run_end && !(run_clear_q && clearing) && start && !abort;
   assign launch = busy_q && !launched_q && settle_q == 3'd0 && idle_q && !abort;
   assign stop = busy_q && abort;
   assign finish = launched_q && pending_q == 6'd0 && command_q == 3'd0;
@@ -97,6 +102,14 @@ module mbist_ctrl (
         launched_q <= launched_q || launch;
         aborted_q <= aborted_q || stop;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_clear_q <= 1'b0;
+    end else begin
+      run_clear_q <= run_end || (run_clear_q && clearing);
     end
   end
 

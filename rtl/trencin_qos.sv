@@ -414,6 +414,7 @@ module trencin_qos
     .start(bist_start),
     .abort(bist_abort),
     .idle(core_idle),
+    .clearing(clearing),
     .hold_traffic(hold_traffic),
     .busy(bist_busy),
     .done(bist_done),

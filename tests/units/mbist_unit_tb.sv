@@ -218,6 +218,7 @@ module mbist_unit_tb;
     .start(start),
     .abort(abort),
     .idle(idle),
+    .clearing(1'b0),
     .hold_traffic(hold_traffic),
     .busy(busy),
     .done(done),

@@ -3,8 +3,10 @@
 // ld * 4 + class * 2 + write. Each operation reads its word in one cycle and
 // adds and writes it in the next. The sum written in that cycle is kept and
 // forwarded to the operation behind, whose read of the same word misses it.
-// Taken responses go first, then the clear pass, then a control-port counter
-// read, which holds the merger until it gets the port.
+// A clear marks every word as zero at once in a flag register, and a marked
+// word reads as zero until its first update writes the increment alone.
+// Taken responses go first, then a control-port counter read, which holds the
+// merger until it gets the port.
 module top_stats
   import qos_pkg::*;
 (
@@ -46,7 +48,6 @@ module top_stats
   localparam logic [COUNTER_BITS-1:0] LINE_BYTES = 64;
 
   logic       update_issue;
-  logic       clear_issue;
   logic       read_issue;
   logic [5:0] issue_index;
 
@@ -78,6 +79,9 @@ module top_stats
   assign hold = read_pending && !read_issue;
 
   // clear pass
+  // The pass writes no word, since the flags below clear them all on its
+  // first edge. It keeps STATUS.clearing set for 64 cycles whatever the
+  // responses do, and responses taken meanwhile are counted.
   logic [5:0] clear_word;
 
   always_ff @(posedge clk) begin
@@ -87,41 +91,50 @@ module top_stats
     end else if (clear_start) begin
       clearing <= 1'b1;
       clear_word <= '0;
-    end else if (clear_issue) begin
+    end else if (clearing) begin
       clearing <= clear_word != 6'(WORDS - 1);
       clear_word <= clear_word + 1'b1;
     end
   end
 
+  // words cleared and not updated since
+  logic [WORDS-1:0] cleared;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_start) begin
+      cleared <= '1;
+    end else if (update_issue) begin
+      cleared[take_index] <= 1'b0;
+    end
+  end
+
   // operation issue
   assign update_issue = take_valid && !take_error;
-  assign clear_issue = !update_issue && clearing;
-  assign read_issue = !update_issue && !clearing && read_pending;
-  assign issue_index = update_issue ? take_index : clear_issue ? clear_word : read_index_q;
+  assign read_issue = !update_issue && read_pending;
+  assign issue_index = update_issue ? take_index : read_index_q;
 
   // read stage
   logic                 stage_update;
-  logic                 stage_clear;
   logic                 stage_read;
+  logic                 stage_cleared;
   logic [5:0]           stage_index;
   logic [TIME_BITS-1:0] stage_increment;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_update <= 1'b0;
-      stage_clear <= 1'b0;
       stage_read <= 1'b0;
     end else begin
       stage_update <= update_issue;
-      stage_clear <= clear_issue;
       stage_read <= read_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (update_issue || clear_issue || read_issue) begin
+    if (update_issue || read_issue) begin
       stage_index <= issue_index;
       stage_increment <= take_latency;
+      stage_cleared <= cleared[issue_index];
     end
   end
 
@@ -200,9 +213,11 @@ module top_stats
   assign latency_sum = forward_hit ? forward_latency + COUNTER_BITS'(stage_increment)
                                    : latency_read + COUNTER_BITS'(stage_increment);
 
-  assign write_enable = stage_update || stage_clear;
-  assign bytes_write = stage_clear ? '0 : bytes_sum;
-  assign latency_write = stage_clear ? '0 : latency_sum;
+  // A cleared word starts from zero, whatever the macro or the forwarding
+  // register holds.
+  assign write_enable = stage_update;
+  assign bytes_write = stage_cleared ? LINE_BYTES : bytes_sum;
+  assign latency_write = stage_cleared ? COUNTER_BITS'(stage_increment) : latency_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -228,7 +243,7 @@ module top_stats
   logic [COUNTER_BITS-1:0] read_value;
   logic                    capture_hit;
 
-  assign read_value = read_latency_q ? latency_base : bytes_base;
+  assign read_value = stage_cleared ? '0 : read_latency_q ? latency_base : bytes_base;
   assign capture_hit = capture_valid && capture_latency == read_latency_q && capture_index == stage_index;
 
   always_ff @(posedge clk) begin
@@ -252,6 +267,6 @@ module top_stats
                    : capture_hit ? capture_high
                    : read_value[63:32];
 
-  assign idle = !clearing && !read_pending && !stage_update && !stage_clear && !stage_read;
+  assign idle = !clearing && !read_pending && !stage_update && !stage_read;
 
 endmodule

@@ -1,11 +1,12 @@
 // Bank state, DRAM timing windows and refresh of both subchannels.
 // Each of the 64 banks keeps its open flag and two countdowns, one to its next
-// ACT or column command and one to its next PRE. The open row is known only to
-// the slots, which hold it as their row hit flag. Each subchannel keeps the
-// bank group windows for column commands and activates, the last four ACTs for
-// tFAW, the refresh recovery of each bank index and its refresh debt. Every
-// count is in picks of its subchannel (see pick_wait in the package): it loads
-// on the subchannel's event edge and counts down on the other edges.
+// ACT or column command and one to its next PRE. The slots hold the open row
+// as their row hit flag, and with 64 slots or fewer a row table keeps it for
+// every bank as well. Each subchannel keeps the bank group windows for column
+// commands and activates, the last four ACTs for tFAW, the refresh recovery of
+// each bank index and its refresh debt. Every count is in picks of its
+// subchannel (see pick_wait in the package): it loads on the subchannel's
+// event edge and counts down on the other edges.
 module chan_banks
   import qos_pkg::*;
 (
@@ -18,6 +19,7 @@ module chan_banks
   input  logic                event_read,
   input  logic                event_write,
   input  logic                event_refresh,
+  input  logic                event_refresh_precharge,
   input  logic [2:0]          event_bg,
   input  logic [1:0]          event_bank,
   input  logic [ROW_BITS-1:0] event_row,
@@ -29,6 +31,7 @@ module chan_banks
   output logic                init_open,
   output logic                init_hit_fixed,
   output logic                init_hit_event,
+  output logic                init_hit_table,
   output logic [4:0]          init_wait_hit,
   output logic [4:0]          init_wait_miss,
 
@@ -94,6 +97,7 @@ module chan_banks
   logic [6:0] recovery_q      [2][4];
   logic [2:0] debt_q          [2];
   logic [1:0] turn_q          [2];
+  logic       closing_q       [2];
   logic       last_write_q    [2];
   logic [REFI_BITS-1:0] interval_q;
 
@@ -275,9 +279,19 @@ module chan_banks
 
     logic owed;
     logic paid;
+    logic closing;
 
     assign owed = interval_q == REFI_BITS'(T_REFI_SB - 1);
     assign paid = mine && refresh;
+
+    // A refresh is closing its bank index from its first PRE to its REFsb.
+    always_ff @(posedge clk) begin
+      if (!rst_n || paid) begin
+        closing <= 1'b0;
+      end else if (mine && event_refresh_precharge) begin
+        closing <= 1'b1;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -301,6 +315,7 @@ module chan_banks
     end
     assign debt_q[s] = debt;
     assign turn_q[s] = turn;
+    assign closing_q[s] = closing;
 
     // direction of the last column command
     logic last_write;
@@ -344,6 +359,7 @@ module chan_banks
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       logic       faw_free;
+      logic       other_busy;
       logic [2:0] debt_next;
       logic [5:0] urgent_bank_index;
       faw_free = 1'b0;
@@ -364,8 +380,21 @@ module chan_banks
       if (interval_q == REFI_BITS'(T_REFI_SB - 1) && debt_next != 3'(REFRESH_DEBT_MAX)) begin
         debt_next = debt_next + 3'd1;
       end
-      hold_sub[s] = debt_next == 3'(REFRESH_DEBT_MAX);
-      refresh_due_sub[s] = debt_q[s] != 3'd0 || interval_q == REFI_BITS'(T_REFI_SB - 1);
+      // The refresh is forced at four owed, and also once its first PRE has
+      // left, so that no request reopens a bank it has closed. A forced
+      // refresh holds every slot of its bank index.
+      hold_sub[s] = debt_next == 3'(REFRESH_DEBT_MAX) || closing_q[s];
+      // Both subchannels come due in the same cycle. A refresh that is not
+      // forced waits while the other subchannel closes or recovers a bank
+      // index, and subchannel 1 also while subchannel 0 owes one, so that
+      // two tRFCsb do not hold back a quarter of the channel's requests at
+      // once. At full load the response port never makes up that delay.
+      other_busy = closing_q[1-s] || (s == 1 && (debt_q[0] != 3'd0 || interval_q == REFI_BITS'(T_REFI_SB - 1)));
+      for (int k = 0; k < 4; k++) begin
+        other_busy = other_busy || recovery_q[1-s][k] != 7'd0;
+      end
+      refresh_due_sub[s] = (debt_q[s] != 3'd0 || interval_q == REFI_BITS'(T_REFI_SB - 1))
+                           && (hold_sub[s] || !other_busy);
       // The urgent slot needs an ACT while its bank is closed, unless it
       // waits out a refresh of its bank index, which is exempt from its bound
       // and would hold every other ACT back for up to tRFCsb.
@@ -461,8 +490,9 @@ module chan_banks
 
   // Bank view of a new request. The slot takes the bank's state after this
   // edge, so a command of its bank now in the event register is applied here.
-  // Whether the request is a row hit is known only late, from the live slots
-  // of its bank and row, so we give the slot its wait for both cases.
+  // Whether the request is a row hit is known only late, from the slots of
+  // its bank and row or from the row table, so we give the slot its wait for
+  // both cases.
   logic [5:0] lookup;
   logic       lookup_open;
   logic [3:0] lookup_ready;
@@ -500,6 +530,27 @@ module chan_banks
     end else if (req_touched) begin
       init_wait_miss = (lookup_pre < WAIT_WR_PRE) ? WAIT_WR_PRE : lookup_pre;
     end
+  end
+
+  // Open row of every bank, kept only with 64 slots or fewer. Without it a
+  // request whose bank has no slot of the open row left is taken for a miss
+  // and precharges that row. With 128 slots the table's 1,152 flops do not
+  // fit the partition's flop budget. A command of the bank in the event
+  // register settles the hit without the table.
+  if (NUM_SLOTS <= 64) begin : g_rows
+    logic [ROW_BITS-1:0] bank_row_q [64];
+
+    for (genvar b = 0; b < 64; b++) begin : g_row
+      always_ff @(posedge clk) begin
+        if (activate && {phase, event_bg, event_bank} == 6'(b)) begin
+          bank_row_q[b] <= event_row;
+        end
+      end
+    end
+
+    assign init_hit_table = lookup_open && bank_row_q[lookup] == req_row;
+  end else begin : g_no_rows
+    assign init_hit_table = 1'b0;
   end
 
   // Timing hazards. A command leaves only with every count that guards it at

@@ -2,10 +2,11 @@
 // Each eligible slot carries a rank from 1 to 6, or 7 for a capped queue's
 // slot while the choice is on the uncapped queues (see the slot). We take the
 // lowest slot of the highest rank from 6 down to 1, unless the refresh
-// candidate is forced or no such slot is eligible, and a rank 7 slot only when
-// neither is left. The picked slot index addresses payload A directly, so its
-// column and write buffer are read at the same edge that loads the pick
-// register.
+// candidate wins, and a rank 7 slot only when neither is left. A forced
+// refresh wins unless a column command or the urgent slot is eligible, and
+// any other refresh only when no slot is. The picked slot index addresses
+// payload A directly, so its column and write buffer are read at the same
+// edge that loads the pick register.
 module chan_picker
   import qos_pkg::*;
 (
@@ -15,6 +16,7 @@ module chan_picker
 
   input  logic [2:0]           rank [NUM_SLOTS],
   input  logic [NUM_SLOTS-1:0] backlog,
+  input  logic                 choice_capped,
   output logic [NUM_QUEUES-1:0] eligible_queues,
   input  logic                 refresh_valid,
   input  logic                 refresh_forced,
@@ -73,6 +75,7 @@ module chan_picker
   logic [7:1] present_high_q;
   logic       refresh_valid_q;
   logic       refresh_forced_q;
+  logic       choice_capped_q;
   logic [2:0] refresh_op_q;
   logic [2:0] refresh_bg_q;
   logic [1:0] refresh_bank_q;
@@ -86,9 +89,11 @@ module chan_picker
       present_low_q <= '0;
       present_high_q <= '0;
       refresh_valid_q <= 1'b0;
+      choice_capped_q <= 1'b0;
     end else begin
       rank_q <= rank;
       refresh_valid_q <= refresh_valid;
+      choice_capped_q <= choice_capped;
       for (int r = 1; r <= 7; r++) begin
         logic [HALF-1:0] ranked_low;
         logic [HALF-1:0] ranked_high;
@@ -169,6 +174,7 @@ module chan_picker
   logic                 low_half;
   logic                 any;
   logic                 any_ranked;
+  logic                 any_column;
   logic [2*HALF-1:0]    request;
 
   always_comb begin
@@ -179,6 +185,15 @@ module chan_picker
       end
     end
     any_ranked = top != '0;
+    // Column commands rank 6 to 3, except while the choice is a capped
+    // queue, when the uncapped ACT and PRE take rank 4 and the chosen queue's
+    // column commands ranks 3 and 2. Rank 6 may also be the urgent slot.
+    any_column = |(present_low_q[6:5] | present_high_q[6:5]) || present_low_q[3] || present_high_q[3];
+    if (choice_capped_q) begin
+      any_column = any_column || present_low_q[2] || present_high_q[2];
+    end else begin
+      any_column = any_column || present_low_q[4] || present_high_q[4];
+    end
     if (!any_ranked && !refresh_valid_q && (present_low_q[7] || present_high_q[7])) begin
       top[7] = 1'b1;
     end
@@ -267,7 +282,11 @@ module chan_picker
   logic       take_slot;
   logic [2:0] next_op;
 
-  assign take_refresh = refresh_valid_q && (refresh_forced_q || !any_ranked);
+  // A forced refresh gives way only to ranks 3 to 6, the column commands and
+  // the urgent slot, so it takes no column turn. Column commands never fill
+  // two picks of a subchannel in a row, so it is not kept waiting for long.
+  // Any other refresh takes only picks that no slot wants.
+  assign take_refresh = refresh_valid_q && (refresh_forced_q ? !any_column : !any_ranked);
   assign take_slot = any && !take_refresh;
 
   assign read_enable = take_slot;

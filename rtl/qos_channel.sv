@@ -334,6 +334,7 @@ module qos_channel
   logic       init_open;
   logic       init_hit_fixed;
   logic       init_hit_event;
+  logic       init_hit_table;
   logic [4:0] init_wait_hit;
   logic [4:0] init_wait_miss;
   logic       req_peer_hit;
@@ -344,13 +345,14 @@ module qos_channel
   logic [4:0] fresh_wait_q;
 
   // Only a command of the bank in this cycle settles the hit at once. Other
-  // row hits are found among the slots and reach the new slot a cycle later.
+  // row hits are found among the slots, or in the bank's row table, and reach
+  // the new slot a cycle later.
   assign req_peer_hit = |slot_peer_hit;
   assign init_hit = init_hit_fixed && init_hit_event;
   assign init_wait = init_hit ? init_wait_hit : init_wait_miss;
 
   always_ff @(posedge clk) begin
-    fresh_hit_q <= init_open && !init_hit_fixed && req_peer_hit;
+    fresh_hit_q <= init_open && !init_hit_fixed && (req_peer_hit || init_hit_table);
     fresh_wait_q <= init_wait_hit;
   end
 
@@ -500,6 +502,7 @@ module qos_channel
     .event_read(pick_read),
     .event_write(pick_write),
     .event_refresh(pick_refresh),
+    .event_refresh_precharge(pick_precharge && !pick_from_slot),
     .event_bg(pick_bg),
     .event_bank(pick_bank),
     .event_row(pick_row),
@@ -510,6 +513,7 @@ module qos_channel
     .init_open(init_open),
     .init_hit_fixed(init_hit_fixed),
     .init_hit_event(init_hit_event),
+    .init_hit_table(init_hit_table),
     .init_wait_hit(init_wait_hit),
     .init_wait_miss(init_wait_miss),
     .read_open(read_open),
@@ -578,6 +582,7 @@ module qos_channel
     .phase(phase_q),
     .rank(slot_rank),
     .backlog(slot_backlog),
+    .choice_capped(choice_capped),
     .eligible_queues(eligible_queues),
     .refresh_valid(refresh_valid),
     .refresh_forced(refresh_forced),

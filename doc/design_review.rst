@@ -153,7 +153,8 @@ First review
        the statistics macros held test patterns after BIST.
      - serious
      - BIST start drops ``req_ready`` and waits for empty ingress, slots and
-       FIFOs. A clear pass follows every core reset and every BIST end.
+       FIFOs. Every counter starts from zero after every core reset and
+       every BIST end, with a clear pass of 64 cycles.
      - Bench run ``bist`` (under traffic, aborted, then traffic and counter
        reads).
      - bench ``bist`` passes
@@ -183,7 +184,9 @@ First review
      - With ``test_mode`` held in the flow, the kit's clock gate passes no
        edge in the timer, so gated registers' shift paths are never repaired.
      - minor
-     - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
+     - The flow's constraints hold neither ``scan_en`` nor ``test_mode`` by
+       case analysis. They cut only the setup of paths from these ports (at
+       the top also from ``scan_in`` and to ``scan_out``), outside sign-off.
      - Shift-mode hold in sign-off at the fast corner.
      - sign-off shift hold at FF: partition +8.2 ps, top +8.2 ps
    * - R19
@@ -384,3 +387,95 @@ reads during BIST, the pairing of low and high reads, a write cancelled by a
 control reset, corner cases of BIST control, the meter's window phase, the
 outstanding count and the age tick. The interface specification now states
 each of them.
+
+Faults found by verification of release 1.4
+-------------------------------------------
+
+Verification of release 1.4 from the interface specification found the faults
+below, each with an input that shows it. They were fixed in the RTL or the
+flow, and each has a test that fails on release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - V1
+     - With ``NUM_SLOTS`` at 48 no free slot was ever found, since the select
+       tree served only widths that are a power of two. Behind it, slot fields
+       of 6 bits shifted the record's generation and arrival, the picker's
+       upper half began at slot 32, a completion for slot s + 64 was taken
+       for slot s, and the BIST March walked 128 words of 64-word macros.
+     - serious
+     - Every slot field is 7 bits at every slot count, the trees pad to a
+       power of two, the halves split any count, and the partition's March
+       follows its payload depth (``20 * D + 24`` cycles).
+     - ``make bench-slots48``: every run at 48 slots, the completion for
+       slot s + 64 in run ``latency``, ``BIST_CYCLES`` 1,304 in runs ``bist``
+       and ``bist_fault``, the peak phase of run ``workload``.
+     - V1_STATUS
+   * - V2
+     - A ``BIST_CTRL`` start written during the clear pass after a run started
+       a second March.
+     - minor
+     - A start in the cycle at which a run ends and during its clear pass is
+       ignored.
+     - Bench run ``bist`` (start during the clear pass).
+     - V2_STATUS
+   * - V3
+     - The picker saw a queue only when its slots were eligible at two looks
+       every 16 cycles. Under row hits in one bank group that look always
+       missed, so a quantum-255 queue got 0.56 of the column commands against
+       a quantum-1 queue, and a capped queue 81 of 176 while an uncapped
+       queue waited.
+     - serious
+     - A queue is seen while it has a waiting slot at order count zero,
+       every 8 cycles, and the pick itself ranks capped slots below every
+       uncapped one.
+     - Bench run ``rowhits`` (queue weights) and run ``capped`` (queue cap).
+     - V3_STATUS
+   * - V4
+     - Once every age had saturated, the lowest slot won each tie for the
+       urgent turn, and a read in a high slot waited over 34,000 cycles.
+     - serious
+     - Ties go in slot order from the one after the last urgent slot, which
+       bounds every wait (the interface specification, Scheduling).
+     - Bench run ``capped`` (age bound under a backlog).
+     - V4_STATUS
+   * - V5
+     - An owed refresh precharged its bank index in idle picks without
+       holding it, so row hits re-opened the same row up to 638 times in
+       15,000 cycles, and a forced refresh took column turns. Without an open
+       row in the bank table a request learnt of a hit only from another
+       slot. A channel of read row hits gave 484 to 500 column commands per
+       1,000-cycle window, and 48 slots gave 984 requests per 1,000 cycles.
+     - serious
+     - A refresh holds its bank index from its first PRE and gives way to
+       column commands, the subchannels take turns at refresh, and builds of
+       64 slots or fewer keep the open row of every bank.
+     - Bench run ``rowhits`` (16 banks, every 1,000-cycle window), the
+       windows of run ``workload`` and its peak phase at 48 slots.
+     - V5_STATUS
+   * - V6
+     - Responses taken during the clear pass after an aborted BIST run delayed
+       the pass a cycle each and were lost where the pass reached their word
+       later (``BYTES[22]`` read 448 for 512).
+     - serious
+     - Every counter word carries a cleared flag, so the pass takes exactly
+       64 cycles and an update of a cleared word starts it from zero.
+     - Bench run ``bist`` (responses taken during the clear pass after an
+       abort).
+     - V6_STATUS
+   * - V7
+     - The top's timing views came from the flow's constraints, whose cut of
+       the test pins' setup left ``scan_en``, ``test_mode`` and the 36 scan
+       inputs with hold arcs only.
+     - minor
+     - The views are timed from the constraints as sign-off reads them.
+     - ``make check-view-arcs`` and its case.
+     - V7_STATUS

@@ -86,10 +86,12 @@ those two edges are discarded without a response. ``req_ready`` rises 64 to
 Only requests accepted after the reset get responses. Until the core is out of
 reset the slave answers every access with SLVERR and read data zero.
 
-A control reset leaves traffic running. During it ``axil_awready``,
-``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low. A
-handshake in its first two ``ctrl_clk`` edges is discarded, and a write that it
-cancels may or may not take effect. An access started on the first
+A control reset leaves traffic running. Counting the ``ctrl_clk`` edge that
+first samples ``ctrl_rst_n`` low as the first, ``axil_awready``, ``axil_wready``
+and ``axil_arready`` are low from the third edge, and ``axil_bvalid`` and
+``axil_rvalid`` from the sixth. A handshake at the first two edges is
+discarded, a response taken before the sixth is its own access's, and a write
+that the reset cancels may or may not take effect. An access started on the first
 ``ctrl_clk`` edge after ``ctrl_rst_n`` rises is served normally.
 
 The block is defined under either reset alone, so the two may be released in
@@ -113,6 +115,12 @@ The data path keeps a read's data under the channel, slot and generation of
 the RD command until the response that names them has been taken on
 ``rsp_*``. It sends exactly one completion for every RD and WR, on the
 completion port of that channel, and may send them in any order.
+
+The partitions keep no DRAM timing window across a core reset, and their
+first command can follow the end of the reset by little more than the clear
+pass. The data path, which is reset with the core, must therefore keep every
+rule of the interface specification's timing table across the reset, the
+longest being tRFCsb (138 cycles).
 
 North-edge pins
 ---------------
@@ -225,21 +233,27 @@ A run goes as follows:
    ingress, every slot and every completion FIFO are empty, and this drain
    waits for responses to be taken, so the data path must keep ``rsp_ready``
    high and the poll needs a time-out of its own. With nothing to drain a
-   run takes at most 2,750 cycles. Request commands stop during the March,
-   but refresh commands go on.
+   run takes 2,584 cycles at 128 slots (1,304 at 48 to 64). Request commands
+   stop during the March, but refresh commands go on.
 #. Read ``fail``. Each bit set names a macro that failed March C- (table
    below), and ``BIST_CYCLES`` gives the run's length, drain included.
-#. Read ``STATUS`` until ``core_ready`` is set. The statistics memories are
-   cleared after every run, and ``req_ready`` rises when the clear ends.
-   Counter reads return zero from the start until then.
+#. Read ``STATUS`` until ``core_ready`` is set. Every counter starts again
+   from zero after every run, with a clear pass of 64 cycles, and
+   ``req_ready`` rises when the pass ends. Counter reads return zero from the
+   start until then. A start written before ``clearing`` reads 0 is ignored.
 
 For example, ``BIST_STATUS`` reading 0x0002_0020 is ``done`` with fail bit 5,
 so the payload B macro of ``u_chan2`` failed.
 
 Writing 2 to ``BIST_CTRL`` aborts a run, and so does a write with both bits
-set or a core reset. An aborted run leaves ``done`` and ``fail`` at zero and
-``BIST_CYCLES`` unchanged, and is followed by the same clear. A start written
-during a run or its clear is ignored, and an abort with no run does nothing.
+set. An abort leaves ``done`` and ``fail`` at zero and ``BIST_CYCLES``
+unchanged, and is followed by the same clear. After an abort in the March,
+``busy`` stays set until every partition has answered, at most 17 cycles
+after the abort's write response. A core reset also ends a run, and sets
+``done``, ``fail`` and ``BIST_CYCLES`` to zero. A start written during a run
+or its clear is ignored, and an abort with no run does nothing. ``fail`` is
+valid only while ``done`` is set, since its bits are set as each macro
+reports.
 
 .. list-table:: Fail bits of ``BIST_STATUS`` and their macros (from ``collar_map.csv``)
    :header-rows: 1
@@ -303,7 +317,10 @@ Scan and test modes
 With ``test_mode`` high every clock gate is open through its test enable,
 every macro is blocked, and a macro's read data comes from its collar's 16-bit
 bypass register. With ``scan_en`` high the chains shift. Each scan output
-passes an AND with ``scan_en``, so it is low outside shift.
+passes an AND with ``scan_en``, so it is low outside shift. While
+``test_mode`` is high no port but ``scan_out`` is defined, so both resets must
+be applied for at least their minimum lengths after test mode, before traffic
+resumes.
 
 The hand-off holds a scan description of each level
 (``scan_description.txt``), written from its routed netlists by

@@ -111,7 +111,7 @@ West edge.
 
 All AXI4-Lite ports are timed on ``ctrl_clk``, every other data port on
 ``clk``. ``axil_awprot`` and ``axil_arprot`` are not implemented. ``axil_wstrb``
-is ignored: every write writes all 32 bits.
+is ignored: every write writes all 32 bits. Address bits 1:0 are ignored.
 
 Request format
 ~~~~~~~~~~~~~~
@@ -304,8 +304,10 @@ Requests and responses are not kept in order, except as follows.
 * Two requests to the same line (same channel, subchannel, bank, row and
   column) issue their RD or WR commands in arrival order, whatever their
   classes. A read after a write to the same line therefore reads the new data,
-  and a write after a read does not change what the read returns. Requests to
-  other lines, even in the same row, may issue in any order.
+  and a write after a read does not change what the read returns. The
+  partition compares only bits 3:0 of the column, so two requests to one bank
+  and row whose columns agree in bits 3:0 also issue in arrival order, across
+  LDs and classes. Other requests may issue in any order.
 * Decoder misses have no order with respect to anything.
 * Responses are not kept in the order of their completions, within a channel
   or between channels. The merger takes the channels' records round robin.
@@ -314,9 +316,20 @@ The block accepts one request per cycle while slots are free. It returns one
 response per cycle while ``rsp_ready`` is high and records are waiting. Each
 subchannel issues at most one command every two cycles, and the two
 subchannels of a channel are one cycle apart, so a channel issues at most one
-command per cycle. With read row hits spread over both subchannels and at least two
-bank groups of each, a channel issues one RD every two cycles. Writes are
-slower, since tCCD_L_WR spaces writes to one bank group by 24 cycles.
+command per cycle. While each of its subchannels has read row hits waiting in
+at least two bank groups, a channel issues one RD every two cycles. With one
+bank group left a subchannel issues one every tCCD_L, and a channel full of
+requests can come to that even when the traffic offered is spread evenly.
+Writes are slower, since tCCD_L_WR spaces writes to one bank group by 24
+cycles.
+
+With 128 slots the block takes one request and returns one response per cycle,
+at least 990 of each in every 1,000-cycle window, when read row hits from all
+LDs are spread over all four channels, both subchannels and all bank groups
+and every completion comes within 40 cycles of its command. A channel holds a
+request in its slot from allocation until its response is taken, so with
+fewer slots these rates also depend on how evenly the requests fall on the
+channels (the implementation plan, Sizing parameter).
 
 From a request accepted at a clock edge to its first DRAM command on the north
 edge there are at most 13 cycles, when all queues are empty, the request is not
@@ -330,8 +343,10 @@ the one that takes the request to the first one that sees its command.
 Slot life
 ~~~~~~~~~
 
-A partition has ``NUM_SLOTS`` (128) slots. The ingress holds a credit counter
-for each channel, starting at 128 after reset. It takes a credit when a
+A partition has ``NUM_SLOTS`` slots, 128 in this build. The implementation
+plan's sizing parameter also allows 48 to 64, and the slot fields stay 7 bits
+wide at every value, with slots numbered from 0. The ingress holds a credit
+counter for each channel, starting at ``NUM_SLOTS`` after reset. It takes a credit when a
 request is sent to the channel and gets one back when the partition frees a
 slot. ``req_ready`` is a register. It is low in the cycle after any channel's
 credits fall to no more than the requests in the ingress pipeline (up to three)
@@ -340,7 +355,9 @@ during a core reset, during the statistics clear pass after reset and BIST, and
 from a BIST start to the end of that run.
 
 A slot is allocated when the request reaches its partition and is freed when
-the response that names it has been taken on ``rsp_*``. Its generation bit is
+the response that names it has been taken on ``rsp_*``. Its credit is back in
+the ingress at the fifth edge after the one that takes the response, so
+``req_ready``, where that credit held it low, can rise at the sixth. Its generation bit is
 0 after a core reset and toggles at every allocation of that slot, so the
 first request in a slot after a reset has generation 1.
 
@@ -431,11 +448,20 @@ groups. After a core reset every bank is closed (the data path precharges the
 DRAM when it is reset with the core).
 
 Refresh. Each subchannel refreshes banks 0, 1, 2 and 3 in turn, one REFsb every
-1170 cycles on average. A refresh that comes due is owed. The subchannel may
-owe up to four, and each REFsb pays one. While four are owed, the next REFsb
-takes priority over every request command: only that REFsb and the PREs it
-needs are sent on the subchannel until it issues. A REFsb is sent only when one
-is owed.
+1170 cycles on average. A refresh that comes due is owed, and both
+subchannels of every channel come due in the same cycle. After a core reset
+the first, of bank 0, is owed 1,170 cycles after the partition leaves reset,
+at edge 1,176 counting the edge that first samples ``rst_n`` high as edge 1.
+The subchannel may owe up to four, each REFsb pays one, and a REFsb is sent
+only when one is owed. Until the next REFsb has sent its first PRE, and while
+fewer than four are owed, it takes only picks in which no request command is
+eligible, apart from those of capped queues. Subchannel 1 then also waits while subchannel 0 owes a refresh, and
+each subchannel waits while the other is closing a bank for refresh or is
+within tRFCsb of its REFsb. From that first PRE until the REFsb, and while
+four are owed, no request command goes to bank b of any group (b the bank of
+the next REFsb), and the REFsb and its PREs come before every other ACT and
+PRE of the subchannel. Column commands to other banks and the commands of the
+urgent slot (see Scheduling) still go first.
 Refresh keeps running during BIST.
 
 Scheduling
@@ -444,7 +470,9 @@ Scheduling
 The 32 queues are the pairs (LD, class). Each subchannel serves its eligible
 slots by deficit round robin over the queues, weighted by each queue's quantum
 from the bandwidth meter, and within the chosen queue prefers a column command
-on an open row over an ACT or PRE. A queue whose cap is set is served only when
+on an open row over an ACT or PRE. A queue takes part in a subchannel's round
+robin while it has a request waiting there whose order count is zero, whether
+or not that request can be sent at once. A queue whose cap is set is served only when
 no uncapped queue has an eligible command on that subchannel. These choices are
 not visible at the ports except as the throughput and fairness figures of the
 testbench, and the testbench must not depend on any particular order beyond the
@@ -453,18 +481,26 @@ rules in this document.
 Age bound. Each slot counts its age in ticks of 16 cycles from allocation,
 saturating at 63. The ticks are common to all slots, so a slot is aged between
 ``16 * (AGE_LIMIT - 1)`` and ``16 * AGE_LIMIT`` cycles after allocation. Only a
-slot whose column command is still pending can be aged. On each subchannel the
-aged slot with the largest age (the lowest slot number on a tie) whose order
-count is zero is urgent. The urgent slot's commands come before every other
+slot whose column command is still pending can be aged. A subchannel with no
+urgent slot makes urgent its aged slot with the largest age whose order count
+is zero. On a tie it takes the first such slot in slot order from the one
+after its last urgent slot (slot 0 after a core reset, and slot 0 again after
+the last slot), so once ages saturate the urgent turns go round the slots. A
+slot stays urgent until its column command issues, or until ``AGE_LIMIT`` is
+written 0. The urgent slot's commands come before every other
 request command of its subchannel, whatever the deficits and caps. While it
 waits, no other slot may send a command to its bank, no other ACT is sent on
 the subchannel while the urgent slot needs an ACT, and no column command of
 the other direction (a WR for an urgent RD, or the reverse) is sent on the
 subchannel. Other commands go on, so the subchannel keeps its throughput. A
 slot that becomes urgent issues its column command within 256 cycles, unless a
-refresh of its bank comes between. A slot still waiting behind a same-line
-order count is never urgent, so the older request that it waits for is served
-first.
+refresh of its bank comes between, and the next urgent slot is taken within 42
+cycles of that command. A request whose order count is zero therefore issues
+its column command within ``16 * 63 + NUM_SLOTS * (256 + 42)`` cycles of its
+allocation (39,152 at 128 slots), plus tRFCsb and tRP (158 cycles) for each
+REFsb of its subchannel in that time, whatever the backlog. A slot still
+waiting behind a same-line order count is never urgent, so the older request
+that it waits for is served first.
 
 Completions and records
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,10 +530,13 @@ Responses and DevLoad
 
 The merger takes records from the four FIFOs round robin, one per cycle, and
 sends each on ``rsp_*``. A response stays on the port, unchanged, until it is
-taken. Its ``devload`` field is computed when the record enters the output
-register, from the LD's outstanding count ``O`` (requests accepted and not yet
-taken on ``rsp_*``, counting this response's own request, and lagging the
-ports by a few cycles) and the record's latency ``L`` (cycles from acceptance at
+taken. While the port is stalled, two records wait beyond the round robin, in
+the output and skid registers, so once the port opens the round robin's
+channel order shows from the third response on. Its ``devload`` field is computed when the record enters the output
+register, from the LD's outstanding count ``O`` (its requests taken at
+``req_*`` less its responses taken on ``rsp_*``, both up to the second edge
+before the record enters the output register, so this response's own request
+counts) and the record's latency ``L`` (cycles from acceptance at
 ``req_*`` to entry in the output register, counted modulo 32,768):
 
 .. list-table::
@@ -518,13 +557,20 @@ Bandwidth meter
 ---------------
 
 For each queue q (LD ``q[4:1]``, class ``q[0]``) the meter counts the responses
-taken on ``rsp_*`` in windows of 1,024 cycles, the first starting when the core
-reset ends. At the end of a window the queue's cap is set for the next window
-when its count was larger than ``4 * (LIMIT[q] + 1)``, and cleared otherwise, so
-a ``LIMIT`` of 255 never caps (``LIMIT`` is a fraction in units of 1/256 of one response per cycle).
+taken on ``rsp_*`` in windows of 1,024 cycles. Counting the edge that first
+samples ``rst_n`` high as edge 1, window k (from 0) counts the responses taken at
+edges ``1024 * k + 3`` to ``1024 * k + 1026``. At edge ``1024 * k + 1028`` the
+queue's cap is set for the next window when the count of window k was larger
+than ``4 * (LIMIT[q] + 1)``, and cleared otherwise, so a ``LIMIT`` of 255 never
+caps (``LIMIT`` is a fraction in units of 1/256 of one response per cycle). The
+new cap acts on the DevLoad of every record that enters the output register
+from edge ``1024 * k + 1029`` on.
 The quantum sent to the partitions is ``ALLOC[q]``, or 1 where ``ALLOC[q]`` is 0.
 Quantum and cap go to all four partitions over the update bus, one queue per
 cycle in queue order, so every partition has a value at most 32 cycles old.
+The bus carries queue q at edges ``32 * j + q + 5``, so the new cap of window k
+reaches the partitions with the update at edge ``1024 * k + q + 1029``, and
+their slots rank by it from edge ``1024 * k + q + 1033``.
 
 Statistics
 ----------
@@ -544,15 +590,17 @@ consistent 64-bit value. Reads of registers other than counters between the
 two do not matter. Otherwise, and after a clear pass, a high read returns the
 high half at the time of the read. A read returns a sum that includes every response
 taken before the read's request reached the core, and may include responses
-taken while the read is in flight. A counter read takes one cycle of the
-response port: for that cycle no response is taken, so ``rsp_valid`` may be low
-or a response may stay on the port with ``rsp_ready`` high. Counter reads from a
+taken while the read is in flight. A counter read needs one cycle of the
+response port in which no response is taken, so while responses are being
+taken the merger holds ``rsp_valid`` low for one cycle. Counter reads from a
 BIST start to the end of the clear pass that follows return zero.
 
-After every core reset and after every BIST run (finished or aborted) the
-block writes zero to all 64 words of both memories in 64 cycles, with
-``req_ready`` low, and ``STATUS.clearing`` is set meanwhile. Counter reads
-during the clear return zero.
+After every core reset and after every BIST run (finished or aborted) every
+counter starts again from zero, and a clear pass of exactly 64 cycles follows,
+with ``req_ready`` low and ``STATUS.clearing`` set. Responses taken up to the
+edge at which a run ends are not counted, and every response taken after it,
+during the clear pass too, is counted exactly once. Counter reads during the
+clear pass return zero.
 
 Memory BIST
 -----------
@@ -566,14 +614,24 @@ macros then runs March C- (⇑w0; ⇑r0,w1; ⇑r1,w0; ⇓r0,w1; ⇓r1,w0; ⇕r0)
 solid and a checkerboard background, one operation per cycle, all macros in
 parallel. Request commands stop during the March, refresh does not.
 ``BIST_STATUS.done`` rises when every macro has reported, and
-``BIST_STATUS.fail`` has one bit for each macro, 1 when it failed. With nothing
-to drain, the run from the ``start`` write taking effect to ``done`` takes at
-most 2,750 cycles. ``BIST_CYCLES`` counts that time, drain included, and
-saturates at 65,535. ``BIST_CTRL.abort`` or a core reset ends a run, and an
-aborted run leaves ``done`` and ``fail`` at zero and ``BIST_CYCLES`` unchanged.
+``BIST_STATUS.fail`` has one bit for each macro, 1 when it failed.
+``BIST_CYCLES`` counts the cycles from the ``start`` write taking effect to
+``done``, drain included, and saturates at 65,535. With nothing to drain a run
+takes ``20 * D + 24`` cycles, where D is the depth of the payload macros:
+2,584 at 128 slots and 1,304 at 48 to 64 slots, against the 2,750 allowed. ``busy`` is 1 from a start until ``done`` rises or an
+aborted run has ended, and 0 during the clear pass. The ``fail`` bits are set
+as each macro reports, so ``fail`` is valid only while ``done`` is 1.
+``BIST_CTRL.abort`` or a core reset ends a run. An abort leaves ``done`` and
+``fail`` at zero and ``BIST_CYCLES`` unchanged, and a core reset sets all
+three to zero. After an abort in the March, ``busy`` stays 1 until every
+partition has answered, at most 17 cycles after the abort's write response,
+and ``done`` and ``fail`` then read zero.
 After the run ends, the statistics clear pass runs and ``req_ready`` rises
-again. A start written during a run or its clear pass is ignored, an abort
-with no run does nothing, and a write with both bits set is an abort.
+again. A start written during a run, in the cycle at which it ends or in its
+clear pass is ignored, and a start written once ``STATUS.clearing`` reads 0 is
+taken. A start during the clear pass after a core reset is taken, and its
+March waits for the pass to end. An abort with no run does nothing, and a
+write with both bits set is an abort.
 
 .. list-table::
    :header-rows: 1
@@ -674,7 +732,8 @@ values through a control reset and reset to the values shown on a core reset.
      - RO, W1C
      - 0
      - bits 3:0 ``stale``, one for each channel, cleared by writing 1; bit 8
-       ``clearing``; bit 9 ``core_ready`` (``req_ready`` may rise)
+       ``clearing``; bit 9 ``core_ready``, 1 unless a core reset, a clear pass
+       or a BIST run holds ``req_ready`` low (the slot credits do not clear it)
    * - 0x0014
      - ``AGE_LIMIT``
      - RW
@@ -766,7 +825,9 @@ read data zero. While the slave is in reset, ``axil_awready``, ``axil_wready``,
 ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low, and traffic goes
 on. The first access after a control reset returns its own data. Responses
 after a core reset belong only to requests accepted after it: a completion for
-a command issued before the reset is dropped as stale.
+a command issued before the reset is dropped as stale. Counting the edge that
+first samples ``rst_n`` high as edge 1, a completion taken up to edge 4 is
+ignored without setting ``STATUS.stale``, and one from edge 5 on is judged.
 
 Reset timing. Both resets are registered at the pin and pass a pipeline of
 three more reset registers, so the logic sees a change of ``rst_n`` four edges
@@ -774,10 +835,17 @@ after the edge that samples it. ``req_ready`` is cleared from the pin register,
 so it is low from the second edge after the one that first samples ``rst_n``
 low. Requests taken at those two edges are discarded without a response.
 ``req_ready`` rises between 64 and 96 cycles after ``rst_n`` rises (the clear
-pass). Likewise an AXI4-Lite handshake in the first two ``ctrl_clk`` edges of a
-control reset is discarded, and a write cancelled by a control reset may or may
-not take effect. An access started on the first ``ctrl_clk`` edge after
-``ctrl_rst_n`` rises is served normally.
+pass). Counting the ``ctrl_clk`` edge that first samples ``ctrl_rst_n`` low as
+the first, ``axil_awready``, ``axil_wready`` and ``axil_arready`` are low from
+the third edge of a control reset, and ``axil_bvalid`` and ``axil_rvalid`` from
+the sixth. A handshake at the first two edges is discarded, a response taken
+before the sixth is its own access's, and a write cancelled by a control reset
+may or may not take effect. An access started on the first ``ctrl_clk`` edge
+after ``ctrl_rst_n`` rises is served normally.
+
+A control access in flight in the core when a core reset begins is answered
+SLVERR, or OKAY if the core had already answered it, and the reset then sets
+every register to its reset value.
 
 Test modes
 ----------
@@ -788,6 +856,9 @@ from its collar's 16-bit bypass register, which captures an XOR compression of
 the macro's inputs. With ``scan_en`` high the scan chains shift on ``clk``:
 chains 0 to 3 are the top's, chains ``8k+4`` to ``8k+11`` those of ``u_chank``.
 Scan outputs are zero until the chains are stitched after synthesis.
+While ``test_mode`` is high no port but ``scan_out`` is defined, and both
+resets must be applied for at least their minimum lengths before traffic
+resumes.
 
 Partition ports
 ---------------

@@ -77,7 +77,9 @@ needs the bypass, and a rule of three must also be held by the registered
 state. A refresh comes due at any pick of subchannel 0 while fewer than four
 are owed, and four owed must be paid within 8 picks, before the next one can
 come due. At four owed only the REFsb and the PREs it needs are eligible, and
-in the model the REFsb followed within three picks. The picker takes any
+in the model the REFsb followed within three picks. The model checks this
+rule, which is stricter than the design's: there, commands to the other banks
+go on while four are owed (the interface specification, DRAM timing). The picker takes any
 eligible command, which covers every order that deficit round robin and the
 caps can choose.
 
@@ -213,8 +215,11 @@ does not yet state.
    command is in its subchannel's pick register, because that slot leaves the
    table at the edge that writes the new slot and never decrements it.
    Counting the decrement into the new slot works as well.
-#. While four refreshes are owed, the subchannel issues only the REFsb and the
-   PREs it needs. A REFsb is issued only when one is owed.
+#. While four refreshes are owed, no request command goes to the bank of the
+   next REFsb in any bank group, and that REFsb and its PREs come before the
+   other ACTs and PREs of the subchannel. A REFsb is issued only when one is
+   owed. The pick-loop model checks the stricter rule that only the REFsb and
+   its PREs are issued.
 #. A decoder miss has class 0, and every DRAM field of its mapping is zero.
 #. Responses with ``error`` set add neither bytes nor latency to the
    statistics, so a counter's latency divided by its bytes over 64 is the

@@ -126,18 +126,35 @@ chosen queue. A column command costs 16 units. When no eligible queue has
 credit left, every queue adds its quantum times the power of two that gives
 the largest eligible quantum at least 32 units, so a queue of quantum 16 gets
 two commands a round. A queue with nothing eligible keeps what the rounds give
-it, up to 255 units or sixteen commands. A capped queue is served only when no
+it, up to 255 units or sixteen commands. The choice sees a queue while the
+queue has a waiting slot of the subchannel at order count zero, whether or
+not the bank windows let it issue in that pick, and each subchannel renews its
+view of all 32 queues every 8 cycles. A capped queue is served only when no
 uncapped queue has an eligible command, so a capped LD cannot block the port.
+The pick holds that rule itself: while the choice is an uncapped queue, every
+capped slot ranks below every other slot and below refresh, and when the
+choice is a capped queue, every eligible uncapped slot ranks above the chosen
+queue's slots.
 
 Refresh. Each subchannel issues same-bank refresh for banks 0 to 3 in turn,
-one every 1,170 cycles on average. Up to four can be owed. At four the refresh
-wins the pick and the subchannel precharges what it needs. Refresh keeps
-running during BIST.
+one every 1,170 cycles on average. Up to four can be owed. An owed refresh
+takes only picks that no request wants, so it costs no column turn, and the
+two subchannels of a channel take turns at it, so that only one of them at a
+time holds a bank index for refresh. Once its first PRE is
+sent, or at four owed, the refresh holds its bank in every bank group and
+wins every pick but a column command or the urgent slot's, which never fill
+two picks of a subchannel in a row. Refresh keeps running during BIST.
 
-Age bound. A slot older than ``AGE_LIMIT`` is aged, and the oldest aged slot of
-a subchannel becomes urgent. While a subchannel has an urgent slot it issues
-only that slot's commands and refresh. A single urgent slot waits at most for
-write recovery, tRP, tRCD and one refresh, which is under 256 cycles.
+Age bound. A slot older than ``AGE_LIMIT`` is aged, and a subchannel with no
+urgent slot makes its oldest aged slot urgent, taking ties in slot order from
+the one after its last urgent slot. Once ages saturate at 63 ticks, the urgent
+turns therefore go round the slots, and no slot can be passed over for ever.
+The urgent slot keeps its bank, the ACTs and the bus direction of its
+subchannel to itself until its column command leaves, and other commands go
+on. A single urgent slot waits at most for write recovery, tRP, tRCD and one
+refresh, which is under 256 cycles, and the next is taken within 42 cycles, so
+a request waits at most ``1,008 + NUM_SLOTS * 298`` cycles plus its
+subchannel's refreshes (the interface specification, Scheduling).
 
 Completions and records. A completion is taken only for a slot that has
 issued its column command and carries the same generation, and any other is
@@ -217,9 +234,13 @@ subsystem, so the data path is reset with it.
      - scan capture, timed by our own flat timing script
 
 In shift and capture the clock unit outside drives both clock ports from the
-scan clock, in phase. The flow's own constraints leave ``scan_en`` and
-``test_mode`` free, so shift paths and gated registers get setup and hold
-repair.
+scan clock, in phase. The flow's own constraints hold neither ``scan_en`` nor
+``test_mode`` by case analysis, so gated registers and the shift paths through
+the scan muxes get setup and hold repair. They cut only the setup of paths
+that start at ``scan_en`` or ``test_mode`` (at the top also at ``scan_in``, and
+those that end at ``scan_out``), since these carry data only in shift, which
+sign-off times at 5 ns. Sign-off and flat timing read the constraints without
+that cut.
 
 Memories and BIST
 -----------------
@@ -256,10 +277,11 @@ One BIST controller at the top is started and read through AXI4-Lite. It runs
 the six top collars directly and reaches the two collars of each partition
 over a two-wire serial link. All 14 macros run March C- in parallel with a
 solid and a checkerboard background. The 128-word macros take
-2 x 10 x 128 = 2,560 cycles. The command takes about 6 cycles to reach the
-partitions, the status about 8 to return, and the start waits a few cycles for
-the idle check, so a run takes about 2,580 cycles against the 2,750 that the
-plan allows and the 3,000 of the requirement.
+2 x 10 x 128 = 2,560 cycles. The idle check, the command and the sequencer
+start add 14 cycles before the March, and the status return 10 after it, so a
+run takes 20 x D + 24 cycles for payload macros of D words: 2,584 at 128 slots
+and 1,304 at 48 to 64, against the 2,750 that the plan allows and the 3,000 of
+the requirement.
 
 Floorplan
 ---------

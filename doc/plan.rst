@@ -433,7 +433,14 @@ Sizing parameter
 
 ``NUM_SLOTS`` in ``qos_pkg`` is the number of slots per channel. It takes 128, or
 48 to 64 with 64x64 payload macros, because two 64-word macros hold at most 64
-slots. Peak throughput does not depend on it.
+slots. A channel holds each request in a slot from allocation until its
+response is taken, and the merger serves the channels in turn, so below 128
+slots a channel that random traffic loads more than the others fills up and
+holds ``req_ready`` low. At 48 slots the bench's workload run takes 989 requests and
+988 responses per 1,000 cycles, its rowhits run gives 480 column commands per
+1,000 cycles, and the peak phase of its rowmiss run 967 requests and 973
+responses in its worst 1,000-cycle window, against 990, 495 and 990 at 128
+slots (run verify-1). ``signoff/pending`` lists these rates as open.
 
 At the first synthesis of the full design (run place-2 in the run records)
 the partition came to 75,615 cells with 128 slots. The allowed values below
@@ -527,3 +534,15 @@ The same trace found a fault in the share run's own traffic, which sent reads
 of different queues to the same line, so that the order rule held one queue
 behind another. The run now keeps each queue on bank groups and columns of
 its own, and it is one of the bench's runs.
+
+Six more came from verification of release 1.4 against the interface
+specification, each required by a bench test that failed on that release and
+named in its commit (design review, V1 to V6): slot fields of 7 bits and
+select trees of any width for builds below 128 slots (``5303a3a``), the
+picker's queue view and the cap held at the pick (``db93c74``), the age
+bound's rotating tie (``9152387``), BIST starts ignored in the clear pass
+(``45a4d17``), a clear pass of exactly 64 cycles that keeps the responses
+taken during it (``b0e02ba``), and the refresh held from its first PRE with an
+open-row table in builds of 64 slots or fewer (``65dde68``). The partition grew
+to 79,485 cells in synthesis (77,901 before) and stays inside the fixed
+outline.

@@ -18,7 +18,7 @@ CHANGES = [
      "settle_q == 3'd0 && idle_q && !abort;", "settle_q == 3'd0 && !abort;",
      "names no outstanding tag"),
     ("short_march", "mbist_endpoint.sv",
-     ".DEPTH(128)", ".DEPTH(64)",
+     ".DEPTH(DEPTH)", ".DEPTH(DEPTH / 2)",
      "the March alone takes"),
     ("done_kept", "mbist_ctrl.sv",
      "aborted_q <= 1'b0;\n        done <= 1'b0;", "aborted_q <= 1'b0;",

@@ -5,7 +5,7 @@ The plan was reviewed from the requirements and the plan alone before any
 design work, and again later from the same documents. Each row below is a
 fault that was shown with a failing case. The plan and the interface
 specification carry the fix, and the last column names the test or run that
-must show it. The column "Status" gives the result in release run signoff-8
+must show it. The column "Status" gives the result in release run signoff-9
 (one ``make signoff`` of a clean checkout of the release commit) unless it
 names another run, and the models of ``make model``. "open" means the test or
 run has not passed.
@@ -97,11 +97,11 @@ First review
        as uncertainty, since a source latency also charged it to paths
        within ``ctrl_clk`` (flat hold there fell to -50.7 ps at FF).
      - Sign-off and flat timing of the crossing paths at both corners.
-     - flat timing at SS and FF: crossing paths +85.8 ps setup (SS) and
-       +10.8 ps hold (FF), with the window charged as uncertainty and, as a
+     - flat timing at SS and FF: crossing paths +81.6 ps setup (SS) and
+       +10.7 ps hold (FF), with the window charged as uncertainty and, as a
        check, as a 0 to 60 ps source latency; sign-off setup at the top
-       +54.2 ps, on a port path, since the crossings are no longer the
-       worst
+       +44.1 ps, on a statistics macro path, since the crossings are no
+       longer the worst
    * - R9
      - The plan's top flop count left out its own port, transport and collar
        registers, so the top did not fit four chains.
@@ -109,8 +109,8 @@ First review
      - Recount, 16-bit collar bypasses, configuration in the core domain,
        ceiling of 4 x 1,350, one lockup latch where a chain changes clock.
      - Flop counts at each synthesis; scan shift simulation.
-     - 10,627 and 4,567 flops after synthesis; shift simulation passes all
-       36 chains of the routed netlists
+     - 10,629 and 4,632 flops after synthesis; shift simulation passes all
+       36 chains of the routed netlists (47,148 flops)
    * - R10
      - One feed point per bump at a 50 um pitch measured 2.7% of drop at
        1.6 W/mm2, so the top's 1.5% share holds only to about 0.9 W/mm2.
@@ -118,11 +118,10 @@ First review
      - Each bump fed over its 16 um pad, clock gating, power estimated
        before the split is confirmed.
      - Sign-off's IR check at both levels.
-     - passes: 0.35% / 0.34% in the partition, 1.39% / 1.18% at the top
+     - passes: 0.36% / 0.37% in the partition, 1.46% / 1.25% at the top
        (VDD / VSS), with each macro at its model's own 6.6 mW; top power
-       196.1 mW on the workload at TT (1.7 W/mm2), of which the macros'
-       models draw 92.4 mW (145.7 mW at the 3 mW a macro of the first
-       estimate)
+       199.0 mW on the workload at TT (1.7 W/mm2), of which the macros'
+       models draw 92.4 mW
    * - R11
      - LD 3's row hits keep bank 5 busy and restart tRTP before LD 7's
        precharge, so LD 7's older read never becomes eligible.
@@ -188,14 +187,14 @@ First review
        case analysis. They cut only the setup of paths from these ports (at
        the top also from ``scan_in`` and to ``scan_out``), outside sign-off.
      - Shift-mode hold in sign-off at the fast corner.
-     - sign-off shift hold at FF: partition +8.2 ps, top +8.2 ps
+     - sign-off shift hold at FF: partition +8.0 ps, top +7.4 ps
    * - R19
      - The test bypass select in series after the macro's read data was not
        counted in the read-path budget.
      - minor
      - About 25 ps counted in the read-path budget.
      - Placed and signed-off setup on the payload read paths.
-     - partition sign-off setup +28.3 ps at SS
+     - partition sign-off setup +27.4 ps at SS
 
 Second review
 -------------
@@ -271,8 +270,8 @@ Second review
        ``test_mode`` 1) joins hold repair and the flat timing script at both
        corners.
      - Flat timing in the capture view at the fast corner.
-     - sign-off capture hold at FF: partition +8.2 ps, top +8.2 ps; flat
-       timing in capture at FF +10.1 ps
+     - sign-off capture hold at FF: partition +8.0 ps, top +7.4 ps; flat
+       timing in capture at FF +9.2 ps
 
 Changes after review
 --------------------
@@ -378,8 +377,8 @@ were reviewed again from the requirements and those two documents.
      - The window is 0 to 60 ps in the specification, constraints and
        integration notes.
      - Sign-off hold on the crossing paths at the fast corner.
-     - sign-off hold at FF passes at the top (+8.2 ps worst); flat timing
-       +10.8 ps hold on the crossing paths at FF (clk to ctrl_clk)
+     - sign-off hold at FF passes at the top (+7.4 ps worst); flat timing
+       +10.7 ps hold on the crossing paths at FF (clk to ctrl_clk)
 
 The same review asked the specification to settle several outcomes: the class
 and subchannel of a miss, which responses a counter read includes, counter
@@ -418,7 +417,8 @@ flow, and each has a test that fails on release 1.4.
      - ``make bench-slots48``: every run at 48 slots, the completion for
        slot s + 64 in run ``latency``, ``BIST_CYCLES`` 1,304 in runs ``bist``
        and ``bist_fault``, the peak phase of run ``workload``.
-     - V1_STATUS
+     - bench-slots48: nine runs pass, ``BIST_CYCLES`` 1,304; workload,
+       rowhits and rowmiss miss their rates at 48 slots (open)
    * - V2
      - A ``BIST_CTRL`` start written during the clear pass after a run started
        a second March.
@@ -426,7 +426,7 @@ flow, and each has a test that fails on release 1.4.
      - A start in the cycle at which a run ends and during its clear pass is
        ignored.
      - Bench run ``bist`` (start during the clear pass).
-     - V2_STATUS
+     - bench ``bist`` passes
    * - V3
      - The picker saw a queue only when its slots were eligible at two looks
        every 16 cycles. Under row hits in one bank group that look always
@@ -438,7 +438,7 @@ flow, and each has a test that fails on release 1.4.
        every 8 cycles, and the pick itself ranks capped slots below every
        uncapped one.
      - Bench run ``rowhits`` (queue weights) and run ``capped`` (queue cap).
-     - V3_STATUS
+     - bench ``rowhits`` and ``capped`` pass
    * - V4
      - Once every age had saturated, the lowest slot won each tie for the
        urgent turn, and a read in a high slot waited over 34,000 cycles.
@@ -446,7 +446,7 @@ flow, and each has a test that fails on release 1.4.
      - Ties go in slot order from the one after the last urgent slot, which
        bounds every wait (the interface specification, Scheduling).
      - Bench run ``capped`` (age bound under a backlog).
-     - V4_STATUS
+     - bench ``capped`` passes (longest wait 8,517 cycles)
    * - V5
      - An owed refresh precharged its bank index in idle picks without
        holding it, so row hits re-opened the same row up to 638 times in
@@ -460,7 +460,8 @@ flow, and each has a test that fails on release 1.4.
        64 slots or fewer keep the open row of every bank.
      - Bench run ``rowhits`` (16 banks, every 1,000-cycle window), the
        windows of run ``workload`` and its peak phase at 48 slots.
-     - V5_STATUS
+     - open: worst 16-bank window 482 against the aim of 495; workload
+       windows and the 128-slot peak phase pass
    * - V6
      - Responses taken during the clear pass after an aborted BIST run delayed
        the pass a cycle each and were lost where the pass reached their word
@@ -470,7 +471,7 @@ flow, and each has a test that fails on release 1.4.
        64 cycles and an update of a cleared word starts it from zero.
      - Bench run ``bist`` (responses taken during the clear pass after an
        abort).
-     - V6_STATUS
+     - bench ``bist`` passes
    * - V7
      - The top's timing views came from the flow's constraints, whose cut of
        the test pins' setup left ``scan_en``, ``test_mode`` and the 36 scan
@@ -478,4 +479,4 @@ flow, and each has a test that fails on release 1.4.
      - minor
      - The views are timed from the constraints as sign-off reads them.
      - ``make check-view-arcs`` and its case.
-     - V7_STATUS
+     - ``make check-view-arcs`` passes (signoff-9), its case in CI

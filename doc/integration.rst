@@ -329,7 +329,7 @@ pins that each signal reaches, the clocks, and for every chain its scan input
 and output, its length in scan flops (its shift cycles), whether it inverts,
 its lockup latches and the clock domains from ``scan_in``, then a list of the
 lockup latches. An inverting chain gives out the
-complement of what went in. The chains of the layouts of run signoff-8, as
+complement of what went in. The chains of the layouts of run signoff-9, as
 their descriptions read:
 
 .. list-table::
@@ -341,18 +341,18 @@ their descriptions read:
      - Inverting
      - Lockup latches
    * - 0 to 3
-     - the top's own, 4,567 scan flops
-     - 1,142, 1,142, 1,142, 1,141
-     - 3
+     - the top's own, 4,632 scan flops
+     - 1,158 each
+     - none
      - one in chain 0 after flop 112, from ``ctrl_clk`` to ``clk``, open
        while ``ctrl_clk`` is low
    * - 8k+4 to 8k+11
-     - chains 0 to 7 of ``u_chank``, 10,627 scan flops a copy
-     - 1,329 in the first three, 1,328 in the others
-     - the first three of each copy
+     - chains 0 to 7 of ``u_chank``, 10,629 scan flops a copy
+     - 1,329 in the first five, 1,328 in the others
+     - the first five of each copy
      - none
 
-The top has 36 chains with 47,075 scan flops in all, so a full load takes
+The top has 36 chains with 47,148 scan flops in all, so a full load takes
 1,329 shift cycles, 6.645 us at 200 MHz. ``test_mode`` reaches 96 clock-gate test
 enables and the six top macros at the top, and 128 clock-gate test enables and
 the two payload macros in each partition.
@@ -362,7 +362,7 @@ Power
 
 The IR-drop analysis assumes one VDD and one VSS bump every 50 um over the die,
 each fed over its 16 um pad on the M9 straps, and at least 3 mW in each macro.
-The macros' models draw 6.6 mW each on the power workload (run signoff-8),
+The macros' models draw 6.6 mW each on the power workload (run signoff-9),
 so each macro is loaded with its model's own power and nothing is added. The
 2% static drop is shared as 0.5% inside a partition and 1.5% from the bumps to
 the partition pins. All IR figures rest on the macros' models and are estimates.
@@ -380,7 +380,7 @@ The bump grid leaves the last 36 um at the east end without a VDD bump and the
 first 35 um at the west end without a VSS bump. The top places each completion
 FIFO 12.5 um from a VDD bump and from a VSS bump.
 
-.. list-table:: Static IR drop in run signoff-8, estimates
+.. list-table:: Static IR drop in run signoff-9, estimates
    :header-rows: 1
 
    * - Level
@@ -389,14 +389,14 @@ FIFO 12.5 um from a VDD bump and from a VSS bump.
      - Limit
      - Worst drop
    * - ``qos_channel``
-     - 0.35%
-     - 0.34%
+     - 0.36%
+     - 0.37%
      - 0.5%
-     - standard cells, VDD near the south edge and VSS in the north-east
-       quarter of the core
+     - leaf clock buffers, VDD at (78.7, 131.5) um and VSS at (100.7, 37.8) um
+       of the core
    * - ``trencin_qos``
-     - 1.39%
-     - 1.18%
+     - 1.46%
+     - 1.25%
      - 1.5%
      - the clock buffer of the bytes statistics macro, at its west side
 
@@ -581,7 +581,7 @@ clock-to-output of ``cmd_valid`` 3 ps later, the hold of ``req_valid`` 3 ps lowe
 and the setup of ``cpl_valid`` 12 ps higher) and passes only if the check then
 fails on exactly those eight figures.
 
-.. list-table:: Views of the signoff-8 partition against its routed timing, worst figure of each group (make check-views)
+.. list-table:: Views of the signoff-9 partition against its routed timing, worst figure of each group (make check-views)
    :header-rows: 1
 
    * - Corner
@@ -592,16 +592,16 @@ fails on exactly those eight figures.
      - Early
    * - SS
      - inputs and outputs on ``clk``
+     - 0.02 pessimistic
      - 0.01 optimistic
-     - 0.01 optimistic
-     - 0.48 pessimistic
-     - 0.32 pessimistic
+     - 0.42 pessimistic
+     - 0.31 pessimistic
    * - SS
      - scan and test ports
      - 0.01 pessimistic
      - 0.00
-     - 0.53 pessimistic
-     - 0.45 pessimistic
+     - 0.49 pessimistic
+     - 0.48 pessimistic
    * - FF
      - inputs and outputs on ``clk``
      - 0.01 optimistic
@@ -610,10 +610,10 @@ fails on exactly those eight figures.
      - 0.19 pessimistic
    * - FF
      - scan and test ports
+     - 0.01 pessimistic
      - 0.01 optimistic
-     - 0.01 optimistic
-     - 0.37 pessimistic
-     - 0.26 pessimistic
+     - 0.35 pessimistic
+     - 0.28 pessimistic
 
 All figures are in ps. The TT view is not checked.
 

@@ -331,12 +331,14 @@ to the partition pins. The bumps are an integration assumption, one VDD and
 one VSS every 50 um, each fed over its 16 um pad on the M9 straps. Clock gates
 on the slot and bank registers keep clock power down.
 
-On the bench's workload at TT the design draws 196.1 mW, 1.7 W/mm2 over the
-0.114 mm2 die (sign-off's report, run signoff-8). The table splits it by
+On the bench's workload at TT the design draws 199.0 mW, 1.7 W/mm2 over the
+0.114 mm2 die (sign-off's report, run signoff-9). The table splits it by
 sign-off's groups. The macros' models draw 6.6 mW each on this workload,
 where the first estimate of 100 to 150 mW counted 3 mW a macro. At 3 mW a
-macro the design would draw 145.7 mW. The IR drop analysis loads each macro
-with its model's power.
+macro the design would draw 148.6 mW. The IR drop analysis loads each macro
+with its model's power. Sign-off holds each level to the workload power of
+release 1.3 (36.7 mW a partition, 197.0 mW in all), which the mends of release
+1.5 exceed (``signoff/pending``).
 
 .. list-table:: Workload power at TT, mW
    :header-rows: 1
@@ -346,29 +348,29 @@ with its model's power.
      - Top's own
      - Design
    * - registers
-     - 10.24
-     - 4.87
-     - 45.84
+     - 10.27
+     - 4.97
+     - 46.03
    * - combinational logic
-     - 8.40
-     - 2.39
-     - 36.01
+     - 8.83
+     - 2.43
+     - 37.77
    * - clock network
-     - 4.70
-     - 3.08
-     - 21.86
+     - 4.85
+     - 3.36
+     - 22.76
    * - macros
      - 13.20 (2)
      - 39.60 (6)
-     - 92.41 (14)
+     - 92.40 (14)
    * - all
-     - 36.54
-     - 49.94
-     - 196.12
+     - 37.15
+     - 50.37
+     - 198.96
    * - of which leakage
-     - 0.45
+     - 0.48
      - 0.81
-     - 2.62
+     - 2.73
 
 Budgets
 -------
@@ -383,11 +385,11 @@ Budgets
      - 70,000
      - 30,000
    * - cells, measured after synthesis
-     - 77,901
-     - 16,963
+     - 79,483
+     - 17,399
    * - cells, measured after layout (sign-off's placed cells)
-     - 88,177
-     - 22,878 (375,586 over the design)
+     - 90,151
+     - 23,543 (384,147 over the design)
    * - flops, estimate
      - 10,300
      - 4,900
@@ -544,5 +546,5 @@ bound's rotating tie (``9152387``), BIST starts ignored in the clear pass
 (``45a4d17``), a clear pass of exactly 64 cycles that keeps the responses
 taken during it (``b0e02ba``), and the refresh held from its first PRE with an
 open-row table in builds of 64 slots or fewer (``65dde68``). The partition grew
-to 79,485 cells in synthesis (77,901 before) and stays inside the fixed
+to 79,483 cells in synthesis (77,901 before) and stays inside the fixed
 outline.

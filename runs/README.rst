@@ -421,3 +421,43 @@ core.
      - 0
      - 0
      - 73%
+   * - `verify-1 <verify-1.rst>`__
+     - ``65dde68``
+     - qos_channel
+     - GDS; sign-off slack and electrical only
+     - +27.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 63.8%
+   * - `verify-1 <verify-1.rst>`__
+     - ``65dde68``
+     - trencin_qos
+     - GDS; sign-off slack and electrical only
+     - +44.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - not measured
+   * - `signoff-9 <signoff-9.rst>`__
+     - ``d5fe19c``
+     - qos_channel
+     - GDS, sign-off (FAIL on the power goal)
+     - +27.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 11,862 um2, 63.8%
+   * - `signoff-9 <signoff-9.rst>`__
+     - ``d5fe19c``
+     - trencin_qos
+     - GDS, sign-off (FAIL on mutants, levels and the power goal)
+     - +44.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - not measured

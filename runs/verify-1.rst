@@ -149,7 +149,7 @@ on it (``signoff run --only slack,electrical``).
      - Mended RTL
    * - partition cells after synthesis
      - 77,901
-     - 79,485 (10,629 registers)
+     - 79,485 (10,629 registers; 79,483 in sign-off's count)
    * - partition placed utilization
      - 62.9%
      - 63.8%
